@@ -1,0 +1,32 @@
+// -----------------------------------------------------------------------------
+// tda_sram_bank.sv: histogram bank, one 512x32 macro
+// -----------------------------------------------------------------------------
+
+module tda_sram_bank (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  logic [31:0] unused_dout0;
+
+  // Port 0 writes whole words, port 1 reads
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~write_enable),
+    .web0   (~write_enable),
+    .wmask0 (4'hF),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (unused_dout0),
+    .clk1   (clk),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (read_data)
+  );
+
+endmodule

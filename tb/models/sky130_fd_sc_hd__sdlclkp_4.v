@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// sky130_fd_sc_hd__sdlclkp_4.v: clock gate cell model for simulation
+// -----------------------------------------------------------------------------
+
+module sky130_fd_sc_hd__sdlclkp_4 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // Latch open while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
