@@ -4,8 +4,9 @@
 
 package tda_pkg;
 
-  // Descriptor lanes (1 or 2)
-  localparam int LANES = 2;
+  // Descriptor lanes (1 or 2), and the least spacing of bank pass words
+  localparam int LANES        = 2;
+  localparam int PASS_SPACING = (LANES == 2) ? 2 : 4;
 
   // Line and histogram geometry
   localparam int COLUMNS      = 1024;
