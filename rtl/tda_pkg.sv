@@ -46,4 +46,20 @@ package tda_pkg;
   // Descriptor header marker
   localparam logic [7:0] MARKER = 8'hD5;
 
+  // Log2 estimate table, T(i) = round(256 log2(1 + (2i + 1) / 128))
+  function automatic logic [7:0] log2_fraction(input logic [5:0] index);
+    logic [7:0] table_values [64];
+    table_values = '{
+      8'd3,   8'd9,   8'd14,  8'd20,  8'd25,  8'd30,  8'd36,  8'd41,
+      8'd46,  8'd51,  8'd56,  8'd61,  8'd66,  8'd71,  8'd75,  8'd80,
+      8'd85,  8'd89,  8'd94,  8'd98,  8'd103, 8'd107, 8'd111, 8'd116,
+      8'd120, 8'd124, 8'd128, 8'd132, 8'd136, 8'd140, 8'd144, 8'd148,
+      8'd152, 8'd155, 8'd159, 8'd163, 8'd167, 8'd170, 8'd174, 8'd178,
+      8'd181, 8'd185, 8'd188, 8'd192, 8'd195, 8'd198, 8'd202, 8'd205,
+      8'd208, 8'd212, 8'd215, 8'd218, 8'd221, 8'd224, 8'd228, 8'd231,
+      8'd234, 8'd237, 8'd240, 8'd243, 8'd246, 8'd249, 8'd252, 8'd255
+    };
+    return table_values[index];
+  endfunction
+
 endpackage
