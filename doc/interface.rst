@@ -168,8 +168,10 @@ is not counted at all, and the view's busy-pixel counter is incremented.
 
 A ``pix_sol`` that does not follow exactly 1,024 pixels since the previous
 one, and a 1,025th pixel without ``pix_sol``, each increment the view's
-line-error counter. The column restarts at every ``pix_sol``. The first
-``pix_sol`` after a reset or enable is not checked.
+line-error counter, so one missing ``pix_sol`` counts twice. The column
+restarts at every ``pix_sol`` and wraps after 1,023. The first ``pix_sol``
+after a reset or enable is not checked, and lines are not checked while the
+view is off or clearing.
 
 3. Events and labels
 ====================
@@ -384,7 +386,8 @@ A write to this block takes effect when byte 3 arrives, and the frame is
 forwarded unchanged. For a read from this block, bytes 2 and 3 leave with
 the register's value in place of the data that arrived. A write to a
 read-only or unused address is ignored, and a read of an unused address
-gives 0.
+gives 0. The value of a read is taken once, when byte 2 arrives, and
+gives both reply bytes.
 
 5.2 Registers
 -------------
@@ -412,12 +415,16 @@ The status counters count in the clk domain, are 16 bits wide and saturate
 at 65,535. A snapshot copies all twelve counters at one clk edge and clears
 them, so each snapshot gives the counts since the previous one. The counter
 registers read the copies once SNAPSHOT bit 0 is 1, and 0 while a snapshot
-is in progress. A descriptor is counted when its header is formed.
+is in progress. A snapshot write while a snapshot is in progress is held
+and started when that one completes, so bit 0 is next set by a snapshot
+taken after the last write. A write of SNAPSHOT with bit 0 clear does
+nothing. A descriptor is counted when its header is formed.
 
 5.3 View enable
 ---------------
 
-A view's enable reaches the clk domain within about 200 ns of its write.
+A view's enable reaches the clk domain within 250 ns of the end of its write
+frame.
 A disable stops counting the view's pixels at its next ``pix_sol`` and
 takes effect on events at once: from then on the view's events are
 transferred, discarded without touching labels or ``evt_busy``, and counted
@@ -440,7 +447,7 @@ the view was disabled are therefore empty when it restarts.
 keeps running. During the reset ``evt_ready``, ``evt_busy`` and
 ``desc_valid`` are 0. After its release (two clk edges in the synchronizer)
 every bank word is cleared, which takes 512 cycles with ``evt_ready`` low,
-and the view control takes the ring's values within about 200 ns. Each
+and the view control takes the ring's values within 200 ns. Each
 view then counts from its third ``pix_sol``. Label counts, queues and status
 counters are cleared, and the descriptor sequence number restarts at 0.
 
@@ -450,7 +457,7 @@ counters are cleared, and the descriptor sequence number restarts at 0.
 ``ring_rst_n`` alone returns the ring registers to their reset values while
 the clk domain keeps running. ``ring_out_valid`` is 0 during the reset. The
 clk domain ignores the control handshake while it sees the ring reset, then
-takes the ring's reset values within about 200 ns. No false write or
+takes the ring's reset values within 300 ns of the release of ``ring_rst_n``. No false write or
 snapshot follows a reset of either domain.
 
 6.3 Minimum length
