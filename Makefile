@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# Makefile: build, test and sign-off of the tda block
+# -----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+ROOT    := $(abspath .)
+PYTHON  ?= python3
+CONFIG  := signoff/tda.toml
+THREADS ?= 8
+
+.PHONY: all test lint cases model ci place early check-floorplan signoff-quick signoff clean
+.DEFAULT_GOAL := test
+
+include tools/synth.mk
+include tools/flow.mk
+
+# -----------------------------------------------------------------------------
+# RTL and bench
+# -----------------------------------------------------------------------------
+
+# Project test command: every bench run in the RTL simulation
+test:
+	$(PYTHON) scripts/run_bench.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tda \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/models/*.v
+
+# Test inputs and expected values from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Protocol and pipeline models, outside CI
+model:
+	bash model/murphi/run.sh
+
+# -----------------------------------------------------------------------------
+# Layout through placement and its checks
+# -----------------------------------------------------------------------------
+
+place: flow-place flow-image
+
+early: flow-place
+	signoff run $(CONFIG) --early build/tda/flow/placed.def
+
+check-floorplan: flow-check
+
+# -----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# -----------------------------------------------------------------------------
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) flow-place
+	$(MAKE) flow-check
+	$(MAKE) flow-check-test
+	signoff run $(CONFIG) --early build/tda/flow/placed.def
+	$(MAKE) test
+
+signoff-quick:
+	signoff run $(CONFIG) --only slack,electrical
+
+clean:
+	rm -rf build/tda build/flow_work build/synth_work build/bench
