@@ -228,7 +228,11 @@ Each view holds up to eight accepted events that have not started, in
 addition to the one being executed. ``evt_ready`` is high when fewer than
 eight are held, counting an event transferred in the same cycle. It is low
 during a clk domain reset and while the view's banks are being cleared.
-The segmenter must sample ``evt_ready`` in the cycle of the transfer, since
+While the view is off ``evt_ready`` is high however many events are held,
+since every event is then discarded. An event transferred in the first
+cycle of a bank clear that follows an enable is still discarded and counted
+as taken while off. The segmenter must sample ``evt_ready`` in the cycle of
+the transfer, since
 the base revision has no room beyond eight events. In the second ECO
 revision ``evt_ready`` falls at six held events and the two further events
 that a segmenter with registered outputs may offer are still taken (the
