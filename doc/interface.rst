@@ -72,7 +72,8 @@ evt_busy[15:0]        out   Bit L is high while label L may not be used (registe
 ===================== ===== ============================================================
 
 An event is transferred in each cycle in which ``evt_valid`` and
-``evt_ready`` are both high.
+``evt_ready`` are both high. In the second ECO revision the rule of
+section 3.3 applies instead.
 
 1.4 Descriptor link
 -------------------
@@ -202,8 +203,7 @@ until it has sampled ``evt_busy[L]`` low at least two cycles after the
 transfer. At most nine labels of a view are busy at once.
 
 An event is checked against ``evt_busy`` as driven in its transfer cycle.
-The outcomes are given below. A discarded event increments the view's
-discarded-event counter and takes no queue entry.
+The outcomes are given below. A discarded event increments the view's discarded-event counter and takes no queue entry, except a merge discarded for a busy A, which takes one entry to read and clear B.
 
 ======================================= =====================================================
 Event                                   Outcome
@@ -234,9 +234,11 @@ cycle of a bank clear that follows an enable is still discarded and counted
 as taken while off. The segmenter must sample ``evt_ready`` in the cycle of
 the transfer, since
 the base revision has no room beyond eight events. In the second ECO
-revision ``evt_ready`` falls at six held events and the two further events
-that a segmenter with registered outputs may offer are still taken (the
-integration notes).
+revision ``evt_ready`` falls when six events are held, counting an event
+transferred in the same cycle, and an event is transferred in each cycle in
+which ``evt_valid`` is high and fewer than eight events are held, whatever
+``evt_ready``. A segmenter that stops offering within two cycles after
+``evt_ready`` falls thus has every event taken (the integration notes).
 
 3.4 Colliding requests
 ----------------------

@@ -1,0 +1,207 @@
+=====================================================
+Texture descriptor accumulator: design review
+=====================================================
+
+1. Scope
+========
+
+The plan of the accumulator was reviewed against the Sedona-TDA block
+implementation specification before any design work, by working concrete
+cases through it. Every finding below was shown with a failing case, and the
+plan was fixed before the RTL was written. Findings R20 and R21 came from
+later work on the bank pipeline and the view enable, and went through the
+same review.
+
+Serious findings lose or corrupt counts, stop a view, or leave a target
+unmet. Minor findings are budget and bookkeeping errors that the fix closes
+without a change of function.
+
+2. Findings
+===========
+
+The table below lists every finding with its covering test or run. Coverage
+marked planned is not in place yet. The testbench runs are planned until the
+testbench lands, and the sign-off checks until the first ``make signoff``.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1. Bank update forwarded two of the three writes in flight
+     - Two pixels of one label hit a word two cycles apart with a merge
+       operation between them, and the second reads the value from before the
+       first. A merge add followed three cycles later by a pixel of A reads
+       the undefined data of a same-edge read.
+     - Serious
+     - Forwarding from the write register and both older copies, youngest
+       first. A bank port assertion against using unforwarded same-edge read
+       data.
+     - Bank pipeline Murphi model, in place (bank_two_sources fails as
+       expected). ``test=hazards`` with hits 1 to 4 cycles apart, planned.
+   * - R2. One descriptor lane misses the sustained event load
+     - Eight closes in one view take 8 x 128 + 8 x 146 = 2,192 cycles of a
+       2,080-cycle line, and 2,360 with the divider shared.
+     - Serious
+     - Built at two lanes. One lane is stated to meet the 240-cycle latency
+       only.
+     - ``test=workload`` at the worst mix on consecutive lines, figure
+       ``line_event_cycles``, planned. Sign-off ``goals``, planned.
+   * - R3. Truncated reciprocal made LBP fractions one step low
+     - N = 1,000 and a bin of 500 give 127 instead of 128. Under the first ECO,
+       N = 533 and a bin of 482 round to 231 instead of 232. A model built on
+       the same formula would hide it.
+     - Serious
+     - Fraction specified as exactly floor(256 b / N), limited to 255. A
+       normalized reciprocal of at least 25 bits with a one-step correction.
+       The reference model computes the exact quotient.
+     - Reference model vectors sweeping N and the bin, and every descriptor
+       compared in the testbench, planned.
+   * - R4. Disabling a view during its close stopped both views
+     - The front enable is cleared at word 20 of a front close. The gate stops
+       the front banks, the shared descriptor unit waits for bins that never
+       come, and the rear queue fills.
+     - Serious
+     - A disable takes effect after the view's queue and pipelines have
+       drained. The gate is held on during the bank clear, and an enabled view
+       counts from its third line start.
+     - ``test=ring`` with a disable during a close, planned.
+   * - R5. Control handshake depended on write parity after a one-sided reset
+     - Two ring writes, then ``rst_n`` alone. The toggles agree, nothing is
+       reloaded, and the clk side keeps its defaults while the ring reads back
+       the written values.
+     - Serious
+     - The ring repeats the whole control word continuously, and the clk side
+       ignores the handshake while it sees the ring reset.
+     - ``test=resets``, each reset alone in every cycle of a ring crossing,
+       planned. Sign-off ``crossings``, planned.
+   * - R6. Events that named busy labels left labels dirty
+     - Merge 3 into 7 is taken, then merge 9 into 3 is discarded, and label 9
+       keeps its counts and is reused. Close 5 and then merge 5 into 2 are
+       taken, and the merge moves the reused label 5's first counts into 2.
+     - Serious
+     - Merges that name a busy A or B and closes of a busy label are discarded
+       and counted. A merge discarded for a busy A still reads and clears B.
+     - Event link Murphi model, in place (event_keep_b fails as expected).
+       ``test=hazards``, planned.
+   * - R7. The busy vector is an interface addition with a visibility delay
+     - The segmenter's interface has no busy vector, and a pixel sent in the
+       cycle of a close's transfer or the next cannot have seen busy rise.
+     - Serious
+     - The integration notes list the busy vector for the segmenter team's
+       agreement. A label stays unusable from its event's transfer until busy
+       is sampled low at least two cycles later, with at most nine busy labels
+       a view.
+     - Event link Murphi model with reuse on the first allowed cycle, in place.
+       ``test=hazards`` with a pixel that breaks the rule, planned.
+   * - R8. Turning mirrored SRAMs left them unpowered
+     - A mirror about the diagonal turns a view's macros by 90 degrees, and
+       their vertical met4 ring parts run parallel to the met5 straps, with no
+       via to join them.
+     - Serious
+     - Every macro in R0, MX, MY or R180. The two groups are arranged
+       separately.
+     - CI floorplan check, item ``orientation``, in place. Grid check of the
+       floorplan step, in place. Sign-off ``macros`` and ``grid``, planned.
+   * - R9. A strap pitch set by IR drop left channels without supply
+     - A pitch of 100 to 200 um puts a VDD strap in a 60 um channel only about
+       60% of the time, so cells there, the update loops among them, are not
+       connected.
+     - Serious
+     - The strap pitch follows the narrowest channel, row pieces that the grid
+       misses get straps by query, and the grid is checked from the floorplan
+       on.
+     - Grid check of the floorplan step, in place. Sign-off ``grid`` and
+       ``ir``, planned.
+   * - R10. The shared divider stretched back-to-back closes
+     - The next close's reciprocal waited for the previous close's pair-count
+       divisions, and the worst mix took 1,848 cycles instead of 1,680.
+     - Minor
+     - The divider forms the next reciprocal during the previous bank pass.
+       The workload must show at most 1,900 cycles.
+     - ``test=workload``, planned.
+   * - R11. Reciprocal of N = 1, and saturated bins
+     - 2^24 needs 25 bits, so a 24-bit reciprocal of 1 wraps to 0. An object
+       of 100,000 pixels with one LBP code has that bin saturated at 65,535
+       and gets 167 instead of 255.
+     - Minor
+     - A normalized reciprocal with a shift. A saturated-bin flag in the
+       header.
+     - ``test=hazards`` with N of 0 and 1 and saturated bins, planned.
+   * - R12. One view's five macros do not fit the arm
+     - A bank and two line buffers need about 1,714 um of width against the
+       arm's 1,683 um.
+     - Minor
+     - One bank of each view stands in the southwest of the lower band.
+     - Macro spacing check of the floorplan step and CI floorplan check, item
+       ``channels``, in place.
+   * - R13. The header beat was 69 bits
+     - Marker, view, label, N, flags and two pair counts do not fit 64 bits.
+     - Minor
+     - The pair counts move to the spare bits of the last LBP beat.
+     - Every descriptor compared in the testbench, planned.
+   * - R14. Two read-address pins of the bank lie on the write side
+     - addr1[7] and addr1[8] stand on the bank macro's bottom edge, away from
+       the other read pins.
+     - Minor
+     - Pin sides are read from the LEF, and the read address is placed and
+       timed to three edges.
+     - Placed timing report (``make flow-report``), in place. Sign-off
+       ``slack``, planned.
+   * - R15. The read data budget after the falling edge is 4.6 ns, not 5.5
+     - The plan left out the uncertainty, the derates and the register's setup.
+     - Minor
+     - No logic ahead of the read data register.
+     - Placed timing report, in place. Sign-off ``slack``, planned.
+   * - R16. The unit table summed to about 32,000 cells, not 31,000
+     - The addition in the plan's unit table was wrong.
+     - Minor
+     - Corrected. The first synthesis gives 31,407 cells by unit.
+     - Counting run of the first synthesis (``make synth-count``), done.
+       Sign-off ``size``, planned.
+   * - R17. SRAM outputs may drive only 27.6 fF
+     - 150 to 330 um of wire to the window strip is 40 to 80 fF.
+     - Minor
+     - Every SRAM output is registered or buffered within about 100 um of its
+       pin.
+     - SRAM pin distances in the placed report, in place. Sign-off
+       ``electrical``, planned.
+   * - R18. The second ECO had no margin for an input register
+     - If ready does not count the event in the input register, a ninth event
+       arrives.
+     - Minor
+     - The registered ready counts that event, and the integration notes give
+       the segmenter latency that each revision allows.
+     - ``test=stalls`` with a full queue in the base and second ECO benches,
+       planned.
+   * - R19. A clk reset during a descriptor cut the packet
+     - The classifier cannot tell where the next descriptor starts.
+     - Minor
+     - The header beat carries a marker, and the interface specification
+       states the outcome.
+     - ``test=resets``, planned.
+   * - R20. Same-edge read of a word whose other half a pixel had just written
+     - A pixel increments the low half of a word, and a merge adds into the
+       word three cycles later. The merge's read meets the pixel's masked
+       write at one edge. The per-half compare finds no match for the high
+       half and uses the undefined read data. An assertion on every same-edge
+       read and write would fire on this normal traffic.
+     - Serious
+     - Every operation writes and forwards the whole word. The assertion fails
+       only when unforwarded same-edge read data is used.
+     - Bank pipeline Murphi model, in place (bank_per_half fails as expected).
+       ``test=hazards``, planned.
+   * - R21. A view disabled and enabled again mixed old histograms into new
+       objects
+     - A view is disabled while label 5 holds an open object's counts. While
+       it is off the segmenter closes that object and opens a new one under
+       label 5, and the new object's descriptor contains the old counts.
+     - Serious
+     - While a view is off its events are taken and discarded. An enable
+       clears the view's banks and label counts before counting starts at
+       the third line start.
+     - ``test=ring`` with a disable and enable across open labels, planned.

@@ -1,0 +1,795 @@
+=====================================================
+Texture descriptor accumulator: specification
+=====================================================
+
+1. Design overview
+==================
+
+The texture descriptor accumulator (``tda``) sits between the segmenter and
+the classifier of the sorter's vision chip. It takes the front and rear camera
+views as two pixel streams, keeps texture histograms for every labelled object
+in each view, and sends one descriptor for each closed object to the
+classifier. It is one flat sky130hd level with ten SRAM macros, clocked at
+80 MHz, with a byte-wide register ring on its own 20 MHz clock. Its outline is
+an L around the segmenter, which sits in the northeast notch.
+
+Everything seen at the ports and in the ring registers is specified in the
+interface specification (Texture descriptor accumulator: interface), which
+this document does not repeat. This document gives the design that meets it,
+and derives the main sizes and margins. Targets are those of the Sedona-TDA
+block implementation specification, called the specification below.
+
+Each view has its own pixel port, window unit, three histogram banks, label
+counts, event queue and merge engine. A pixel updates up to three bins of its
+label (its LBP code, its 0 degree pair and its 90 degree pair) by
+read-modify-write in the banks, and the interior-pixel count N of its label.
+Merge and close events wait in the view's queue and use the bank cycles that
+pixels leave free. A close reads and clears the label's bins once, and the
+single descriptor unit, shared by the views, normalizes them and sends eleven
+64-bit beats. The ring carries the view enables, the minimum count and the
+status counters.
+
+The main figures are given below.
+
+=============================== =================================================
+Item                            Value
+=============================== =================================================
+Main clock                      ``clk``, 80 MHz (12.5 ns)
+Ring clock                      ``ring_clk``, 20 MHz (50 ns), asynchronous
+Pixels                          1,024 a line, one every two cycles in each view
+Line period                     2,080 cycles (26.0 us)
+Labels                          16 a view
+Histograms                      3 banks a view, 64 bins of 16 bits a label
+Events held                     8 a view, and one running
+Sustained events                8 merges a view and 8 closes in total a line
+Close latency                   180 cycles at most (240 at one descriptor lane)
+Descriptor                      11 beats of 64 bits
+Macros                          10 (4 line buffers, 6 histogram banks)
+Standard cells                  about 34,000 placed (specification's estimate)
+=============================== =================================================
+
+2. Units
+========
+
+One module is kept in each file, and SRAMs, clock gates, synchronizers and
+reset synchronizers are used only through their wrappers (``tda_sram_line``,
+``tda_sram_bank``, ``tda_clock_gate``, ``tda_sync``, ``tda_reset_sync``).
+The table below lists the units with the plan's cell estimates and the
+figures of the first synthesis (the counting run of ``make synth-count``,
+input hash 378c25ced907a5bd, read from its log excerpt). Both columns give the
+total over a unit's instances.
+
+=============== ========= ================================================ ====== =========
+Unit            Instances Function                                         Plan   Synthesis
+=============== ========= ================================================ ====== =========
+tda_pixel_in    2         Port registers, column counter, line check       600    308
+tda_window      2         Line buffers, 3x3 window, LBP code, pair bins    3,000  1,217
+tda_bank_port   6         Update pipeline of one bank, slots, forwarding   5,400  3,562
+tda_label_count 2         Interior-pixel count of each label, 20 bits      2,400  5,044
+tda_event_queue 2         Event queue, registered ready, busy vector       1,000  805
+tda_sequencer   1         Merge engine of each view, close arbitration     800    1,953
+tda_divider     1         Radix-4 SRT divider                              1,500  918
+tda_lbp_norm    1         Normalizing multiplier of the LBP fractions      1,800  2,432
+tda_lane        2         Reduction of one co-occurrence bin a cycle       10,000 6,741
+tda_descriptor  1         Feature normalization, log2 table, beats         2,500  6,303
+tda_desc_out    1         Output skid buffer                               300    362
+tda_ring        1         Ring framing and registers, ring_clk domain      1,000  382
+tda_status      1         Status counters, control and snapshot handshakes 2,000  1,304
+Wrappers, top   15        SRAM, clock gate and reset wrappers, top level   0      76
+Total                                                                      32,300 31,407
+=============== ========= ================================================ ====== =========
+
+The counting run has 7,245 registers. The flat synthesis that the floorplan
+uses (``make synth``, same input hash) has 30,440 cells and 7,233 registers.
+Clock tree, repair and hold buffers are expected to add about 10%, which gives
+about 33,500 placed cells, 1.5% below the specification's estimate (an
+estimate until the first routed run). The largest departures from the plan
+are the label counts and the descriptor unit, which came out larger, and the
+lanes, which came out smaller. The design is not changed to meet the
+estimate.
+
+The lane count ``LANES`` (package ``tda_pkg``) may be 1 or 2 by the
+specification. The block is built at 2, because one lane misses the sustained
+event load (section 5.4).
+
+3. Pixel pipeline
+=================
+
+Each view delivers one pixel every two cycles, 1,024 pixels a line and
+32 cycles of blanking, so a line period is 2 x 1,024 + 32 = 2,080 cycles. The
+pixel port registers the fields at the pin. A pixel whose label is busy
+(``evt_busy`` of its label high in the pixel's cycle) is marked on entry and
+is not counted anywhere.
+
+The window unit reads both line buffers at the pixel's column, writes the new
+pixel into the first buffer one edge later and the first buffer's old value
+into the second buffer two edges later. A column is never read at the edge at
+which it is written, because the macro gives undefined data then. The unit
+forms the 3x3 window whose bottom-right pixel is the current one, the LBP code
+of its center (58 uniform codes and code 58 for the rest) and the two pair
+bins from the top three gray bits, as the interface specification, section 2,
+defines them.
+
+A counted pixel issues at most one operation to each of its view's three banks
+and one count increment, in the cycle after it reaches the bank ports. The
+pipeline from the pixel port to the bank operation is at most
+``PIXEL_TO_BANK`` = 12 cycles, and the event queue holds each event for that
+time (section 5.1). No stage holds more than about 8 ns of logic at the slow
+corner, and no multicycle path is used.
+
+4. Bank update pipeline
+=======================
+
+4.1 Operations
+--------------
+
+Each bank word holds two 16-bit bins of one label, at the address
+{label, bin[5:1]}, with the even bin in bits [15:0]. Port 1 of the macro reads
+and port 0 writes, with every byte of the mask set. A bank executes at most one
+operation a cycle. A pixel operation owns the cycle it is issued in, and a
+sequencer operation takes any cycle without one. Since a view has at most one
+pixel every two cycles, the sequencer gets at least one cycle in two.
+
+The operations are listed below.
+
+================ =================== =========================================================
+Operation        Issued by           Effect on the word
+================ =================== =========================================================
+Increment        Pixel               One half +1, saturating at 65,535, the other half kept
+Add              Merge (into A)      A 32-bit word added to both halves, each saturating
+Read and clear   Merge (B), close    Word returned to the sequencer and written as 0
+Clear            Bank clear          Word written as 0 without a read
+================ =================== =========================================================
+
+4.2 Timing and forwarding
+-------------------------
+
+The macro latches its inputs at the rising edge and reads and writes its array
+at the following falling edge. An operation issued in cycle t therefore
+passes the stages below, with edge t the rising edge that ends cycle t.
+
+======== ==================================================================
+Edge     Step
+======== ==================================================================
+t        The macro latches the read of the word
+t+1      The read data register loads the macro's output
+t+2      The write register loads the new word, formed in cycle t+2
+t+3      The macro latches the write, and writes the array half a cycle later
+======== ==================================================================
+
+A read latched at edge t misses the writes of the operations issued at t-1
+and t-2, which are latched later, and meets the write of the operation issued
+at t-3 at the same edge, where the macro's read data is undefined. The update
+stage therefore takes the old word from the first source in the list below
+whose address equals the operation's. The compare takes the whole word
+address.
+
+======== ========================================= ================================
+Priority Source                                    Holds the result of
+======== ========================================= ================================
+1        Write register                            The operation issued at t-1
+2        First copy of the write register          The operation issued at t-2
+3        Second copy of the write register         The operation issued at t-3
+4        Read data register                        The array as latched at edge t
+======== ========================================= ================================
+
+Every operation writes and forwards the whole word. An increment writes its
+other half unchanged, taken from the same source as the half it increments.
+A half is thus never taken from the read data register while a write of its
+word is still in flight, and the undefined data of a read at the edge of a
+write is always replaced. The first plan wrote only the incremented half and
+compared each half on its own, which lets undefined data reach a result
+(section 13.2).
+
+The bank port asserts that the update stage never selects the read data
+register for an operation whose read was latched at the edge of a write of its
+word. The assertion does not fire on the same-edge read itself, which is
+normal traffic at a distance of three.
+
+The loop from the read data register through the forwarding multiplexer, the
+16-bit saturating adders and back to the write register closes in one cycle.
+It is placed beside the bank's dout1 pins, with no logic ahead of the read
+data register (section 12).
+
+5. Events, merges, closes and the descriptor
+============================================
+
+5.1 Event queue and labels
+--------------------------
+
+Each view's queue holds eight events that have not started, and its merge
+engine runs one more. Events run in transfer order, and each is released to
+the engine ``PIXEL_TO_BANK`` cycles after its transfer, when every pixel
+transferred before it or in the same cycle has reached the banks. The busy
+vector, the discard rules and ``evt_ready`` are as the interface
+specification gives them in sections 3.2 and 3.3.
+
+A merge discarded because A is busy still takes a queue entry, which reads and
+clears B and holds B busy until then. Every entry frees exactly one label, so
+the number of busy labels of a view always equals its held events plus the
+running one, at most nine.
+
+5.2 Merge
+---------
+
+A merge (B joins A) reads and clears each of the 32 words of B and adds it
+into the same word of A, in all three banks at once. Its 64 operations use one
+bank cycle in two, so a merge takes 128 cycles. N(B) is added into N(A) in the
+same operation. A pixel of A that arrives during the merge is counted on top
+of the merged bins, because both operations go through the update pipeline in
+issue order.
+
+5.3 Close and descriptor
+------------------------
+
+A close takes N of its label from the label counts, and the divider forms the
+normalized reciprocal of N before the banks are read. The divider is a radix-4
+SRT divider with a carry-save remainder and quotient digits from a small table
+(How SRT Division Uses Lookup Tables in Binary, section Quotient Selection via
+Lookup Tables), and takes 14 cycles. The three banks of the view are then read
+and cleared in one pass. The LBP bins pass through the normalizing multiplier,
+which holds a reciprocal of at least 25 significant bits and corrects its
+quotient by one step, so that each fraction is exactly floor(256 b / N),
+limited to 255. The pair bins go to the lanes, which accumulate the sums of
+the interface specification, section 4.2. After the pass the divider forms the
+reciprocals of the two pair counts, and the descriptor unit forms the features
+and the eleven beats.
+
+A close whose N is below the ring's minimum count clears the label without a
+descriptor, and N = 0 starts no division. Closes of both views are taken one
+at a time by the descriptor unit.
+
+5.4 Latency and throughput
+--------------------------
+
+The close latency is budgeted below, in cycles from the close's transfer to
+the transfer of its last beat, with no other event ahead and ``desc_ready``
+high. A bank pass reads a word of each bank every ``PASS_SPACING`` cycles
+(2 at two lanes and 4 at one), so 32 words take 64 or 128 cycles.
+
+============================================ ============ ============
+Step                                         LANES = 2    LANES = 1
+============================================ ============ ============
+Queue and start                              4            4
+Reciprocal of N                              14           14
+Bank pass, 32 words                          64           128
+Reciprocals of the two pair counts           28           28
+Feature normalization                        10           10
+Header and feature beats after the pass      4            4
+Total                                        124          188
+Specification's limit                        180          240
+Margin                                       56           52
+============================================ ============ ============
+
+The sustained load of one line period is eight merges in each view and eight
+closes in total, and the worst mix puts all eight closes in one view. Since
+that view's engine starts its next event when a bank pass ends, and the
+divider forms the next close's reciprocal during the previous pass, each close
+holds the engine for 4 + 14 + 64 = 82 cycles. The table below gives the
+engine time of the worst view in one line.
+
+=============================================== ========== ======== ===========
+Case                                            Cycles     Share    Margin
+=============================================== ========== ======== ===========
+8 x 128 + 8 x 82, reciprocal overlapped         1,680      81%      400
+8 x 128 + 8 x 106, reciprocal after each pass   1,848      89%      232
+8 x 128 + 8 x (4 + 14 + 128), one lane          2,192      105%     -112
+=============================================== ========== ======== ===========
+
+The workload run (``test=workload``) reports the most cycles that one line's
+events take (``FIGURE line_event_cycles``). The specification allows 2,080,
+and the design is expected to show at most 1,900. The descriptor unit is busy
+for at most 8 x 124 = 992 cycles a line (48%).
+
+6. Memories
+===========
+
+All ten macros are kit SRAMs with one read-write port (port 0) and one read
+port (port 1). They are listed below, with their sizes from the kit's LEF.
+
+=========================================== ================================== ================ ==============================
+Instances                                   Macro                              Size (um)        Use
+=========================================== ================================== ================ ==============================
+u_front_line0, u_front_line1,               sky130_sram_1kbyte_1rw1r_8x1024_8  455.30 x 446.46  Line buffers, 1,024 x 8
+u_rear_line0, u_rear_line1
+u_front_bank_lbp, u_front_bank_p0,          sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54  Histogram banks, 512 x 32
+u_front_bank_p90, and the same for rear                                                         (16 labels x 32 words)
+=========================================== ================================== ================ ==============================
+
+Port 0 pins lie on the bottom and left edges and port 1 pins on the top and
+right edges, except addr1[7] and addr1[8] of the bank macro, which lie on its
+bottom edge. The read address therefore reaches three edges of a bank. Every
+macro obstructs met1 to met4, and its vccd1 and vssd1 pins form a ring whose
+met4 parts run vertically at its left and right edges. Each dout pin may drive
+only 27.6 fF, so every SRAM output is registered or buffered within about
+100 um of its pin.
+
+After ``rst_n`` is released, every bank word is cleared by port 0, which
+takes 512 cycles (6.4 us). The kit gives only a typical Liberty view of these
+macros, so their delays carry a 10% derate, and every figure that depends on
+them is an estimate.
+
+7. Clocks
+=========
+
+The block has the two clocks below.
+
+=========== ============= ============= ====================================================
+Clock       func          shift         Drives
+=========== ============= ============= ====================================================
+clk         12.5 ns       50 ns         Every register but the ring's, and the 20 SRAM
+                                        clock pins
+ring_clk    50 ns         50 ns         The ring registers only
+=========== ============= ============= ====================================================
+
+The two clocks are asynchronous. One tree of ``clk`` serves the flops and the
+SRAM clock pins, balanced to the registers. Clock gates
+(``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) stop the
+descriptor unit between closes and a disabled view's window and bank
+pipelines. A view's gate is held on during the bank clear.
+
+Every crossing between the clocks uses a listed scheme. The reset state of the
+ring and the control and snapshot request toggles enter the clk domain through
+two-stage synchronizers, the acknowledge toggles return the same way, and the
+control word and the snapshot counts are held stable while their handshake
+is pending.
+
+8. Resets
+=========
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
+are active low, asserted asynchronously and released through a reset
+synchronizer of two stages. A reset of one domain alone returns that domain
+to its reset state while the other keeps running, as the interface
+specification, section 6, gives it. The ring side repeats the whole control
+word continuously, and the clk side ignores the control handshake while its
+synchronized copy of ``ring_rst_n`` is asserted. The clk domain's reset state
+thus converges to the ring's values within about 200 ns, however many writes
+came before.
+
+Both resets must be held for at least 400 ns, eight ring_clk periods or 32 clk
+periods. The table below lists what a reset must clear while it is asserted,
+with both clocks running in the functional mode.
+
+====================================================================== ================ =========
+What the reset clears                                                  Edges            Time
+====================================================================== ================ =========
+Registers with asynchronous reset, both domains                        none             at once
+clk side sees ``ring_rst_n`` through its synchronizer and clears its   3 clk            37.5 ns
+control acknowledge
+Snapshot request falls to the ring's reset toggle (one stage more)     4 clk            50 ns
+One control handshake in flight completes or is dropped (request into  3 clk + 3 ring   187.5 ns
+clk, acknowledge back into ring_clk)
+Minimum reset length                                                   8 ring, 32 clk   400 ns
+====================================================================== ================ =========
+
+The longest item, a handshake round trip of 187.5 ns, is covered more than
+twice. After release the reset synchronizers take two edges of their clock,
+and the bank clear then holds ``evt_ready`` low for 512 cycles.
+
+9. Modes and scan
+=================
+
+The block has the two modes below. Each has its own constraint file.
+
+======== ========== =========== =========================================================
+Mode     scan_en    test_mode   Clocks
+======== ========== =========== =========================================================
+func     0          0           clk 12.5 ns, ring_clk 50 ns
+shift    1          1           Both 50 ns from their ports, reset synchronizers bypassed
+======== ========== =========== =========================================================
+
+Scan uses eight chains, ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6
+hold the clk registers and are balanced within one flop. Chain 7 holds the
+ring_clk registers, so no chain crosses clocks, and no chain ends on the first
+stage of a synchronizer. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after global placement.
+
+With 7,233 registers in the first flat synthesis, of which about 85 are on
+ring_clk, chains 0 to 6 hold about 1,020 flops each. At 50 ns a shift cycle, a
+chain loads in about 51 us (estimate until the stitched netlist).
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The outline is a rectangle of width W and height H with a notch of 0.4 W by
+0.4 H cut from its northeast corner, where the segmenter sits. The notch holds
+no rows, cells, routing or supply straps. The core is the L inside a margin of
+10.12 um in x and 10.88 um in y. Utilization is the area of standard cells,
+taps and macros over the area of the L core, and is 44% at the first placement
+of the frozen RTL, which fixes the outline. Before RTL freeze the floorplan
+script applies the same rule to the latest synthesis, counting each flop at
+the area of its scan flop.
+
+With the plan's 0.39 mm2 of cells and the macros' 2.52 mm2, the L core is
+(0.39 + 2.52) / 0.44 = 6.61 mm2. An L core of 0.84 W H then gives a square
+outline of about 2.81 mm. The floorplan step (``make flow-floorplan``) on the
+first flat synthesis gives the figures below.
+
+=============================== =================================
+Item                            First floorplan
+=============================== =================================
+Die                             2,865.80 x 2,866.88 um
+Notch                           1,146.32 x 1,147.84 um
+L core                          6.78 mm2
+Standard cells, as scan flops   0.393 mm2
+Taps (estimate)                 0.070 mm2
+Macros                          2.520 mm2
+Utilization                     44.00%
+=============================== =================================
+
+10.2 Macro groups
+-----------------
+
+Macros are placed from the data flow. Each view's two line buffers stand
+against a window strip of 150 um along its pixel edge, so that the window
+unit lies between them and its pins. The front group fills the arm of the L
+and the rear group the east part of the lower band. The arm's height
+(0.4 H, about 1,148 um) holds two macros stacked, and the column under the
+notch holds the rear line buffers and two banks, so each view's third bank
+(p90) stands in the southwest of the lower band. The logic that every bank's
+read bus reaches (sequencer, divider, lanes and descriptor unit) belongs
+southwest of the notch's inner corner, where those buses meet. The descriptor
+output buffer belongs at the south edge and the ring at the west edge.
+
+The macros' places and orientations on the first floorplan are listed below
+(lower left and upper right corners in um).
+
+================ ====== ==================== ==================== ======================================
+Macro            Orient Lower left           Upper right          Read side (port 1) faces
+================ ====== ==================== ==================== ======================================
+front_line1      MX     1,114.12  2,390.24   1,569.42  2,836.70   Window strip and front_line0
+front_line0      R0     1,114.12  1,858.94   1,569.42  2,305.40   Window strip and front_line1
+front_bank_lbp   MX     30.36     2,420.16   713.46    2,836.70   Arm interior
+front_bank_p0    MX     30.36     1,923.36   713.46    2,339.90   Arm interior
+front_bank_p90   R0     30.36     32.76      713.46    449.30     Lower band interior
+rear_line0       R0     1,845.06  1,120.64   2,300.36  1,567.10   Window strip and rear_line1
+rear_line1       MY     2,380.50  1,120.64   2,835.80  1,567.10   Window strip and rear_line0
+rear_bank_lbp    MY     2,152.34  619.26     2,835.44  1,035.80   Lower band interior
+rear_bank_p0     MY     2,152.34  122.46     2,835.44  539.00     Lower band interior
+rear_bank_p90    R0     793.50    32.76      1,476.60  449.30     Lower band interior
+================ ====== ==================== ==================== ======================================
+
+Every macro keeps an orientation of R0, MX, MY or R180. Its supply ring's met4
+parts run vertically and are joined only by the horizontal met5 straps, and a
+turn by 90 degrees would make them parallel to met5, with no via to join them.
+Macros are therefore mirrored to point their read side, never turned. Every
+macro edge faces a channel of at least 60 um to the next macro (80 um between
+macros of one group) or a margin of at least 30 um to the die and notch edges.
+Each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the SRAM
+pins route cleanly, and its left edge on the site grid.
+
+The macros need a die of at least 2,297 um by 2,734 um. The width follows from
+the arm (30 + 683.10 + 60 + 455.30 + 150 um over 0.6 W) and the height from the
+rear column under the notch (30 + 150 + 446.46 + 2 x 80 + 2 x 416.54 um and
+three grid steps over 0.6 H). The 44% outline exceeds both, by 569 um in
+width and 133 um in height.
+
+10.3 Pins
+---------
+
+Pins stand on the edges below, in the order of the interface specification,
+section 7, on met3 along vertical edges and met2 along horizontal edges, one
+pin every eight routing tracks. The slots are counted over the whole edge.
+
+=========================== ====== ============ ====================
+Edge                        Pins   Length (um)  Pin slots
+=========================== ====== ============ ====================
+Notch edge facing west      44     1,147.84     211 at 5.44 um
+Notch edge facing south     44     1,146.32     311 at 3.68 um
+South edge                  67     2,865.80     778 at 3.68 um
+West edge                   40     2,866.88     527 at 5.44 um
+=========================== ====== ============ ====================
+
+Room for the late changes is kept from the first floorplan. The placement
+density around the normalizing multiplier's output register and around each
+event queue's ready logic is capped, so that about 150 cells can be added
+there without moving more than 300.
+
+11. Power grid
+==============
+
+11.1 Structure
+--------------
+
+The grid has met1 rails along the rows, met4 vertical straps in the
+standard-cell areas and met5 horizontal straps over the whole L, macros
+included. Straps are 1.6 um wide. Each SRAM's ring is joined from met5 where
+the straps cross its vertical met4 parts, with a halo of 2 um. The notch holds
+no strap. Signals use met1 to met4 only.
+
+A strap set repeats at its pitch and holds one strap of each net, so any
+channel at least one pitch, one strap and two halos wide holds both nets. The
+pitch of each layer is therefore the narrowest channel across that layer's
+straps, less two halos and one strap width, rounded down to an even number of
+routing tracks. Row pieces narrower than a strap set (between a macro and the
+core edge) get a strap of each net added by query. The first floorplan gives
+the figures below.
+
+=========== ================== ============ ===========================================
+Layer       Narrowest channel  Pitch        Derivation
+=========== ================== ============ ===========================================
+met4        80.04 um           73.60 um     80.04 - 4 - 1.6 = 74.44, down to 40 x 1.84
+met5        80.26 um           68.00 um     80.26 - 4 - 1.6 = 74.66, down to 10 x 6.80
+=========== ================== ============ ===========================================
+
+Four channel straps were added on the first floorplan, one of each net beside
+the west and east core edges. The grid is checked for connection from the
+floorplan on.
+
+The block is fed at both ends of every met5 strap, where the strap meets the
+outline. The lower band's straps end at the west and east die edges, and the
+arm's straps at the west die edge and the notch edge facing west. The chip's
+grid joins the block there.
+
+11.2 Static drop
+----------------
+
+The specification allows 2% per rail, 36 mV at 1.80 V, with each SRAM taken as
+5 mW. The cells' power comes from the workload run's activity, which has not
+been run yet, so it is taken here as equal to the macros' 50 mW. The block
+then draws 100 mW, 55.6 mA at 1.80 V.
+
+With the load spread evenly and each met5 strap fed at both ends, the largest
+drop on met5 is I rho p / (8 w) for a square die, with rho = 0.0285 ohm per
+square, a pitch p of 68 um and a width w of 1.6 um, which gives 8.4 mV. A
+macro in the middle of the die, its 2.8 mA shared by the six straps of each
+net that cross it, causes about 5.9 mV on those straps, and adding this to the
+even spread, which counts the macro twice, gives 14.3 mV at most. Drops on
+met4 and met1 stay below 0.1 mV at the average density, because their
+segments are short.
+The block's 36 mV is shared between the grid's levels as below. These are
+estimates, and sign-off's ``ir`` check on the routed layout gives the figure.
+
+=============================== =============== ====================
+Level                           Share           Estimate
+=============================== =============== ====================
+met5 straps                     20 mV           8.4 to 14.3 mV
+met4 straps and via stacks      8 mV            below 0.1 mV
+met1 rails                      8 mV            below 0.1 mV
+=============================== =============== ====================
+
+The block's 2% is counted from its feed points. The chip's grid up to the
+feed points is a level of its own, whose drop adds to the block's, and its
+share is set by the chip team (the integration notes).
+
+12. Timing budgets
+==================
+
+12.1 Clocks and corners
+-----------------------
+
+Setup is checked at the slow corner (ss, 1.60 V, 100 C, maximum RC) and hold
+at the fast corner (ff, 1.95 V, -40 C, minimum RC), with the values below.
+
+=============================== ===================================================
+Item                            Value
+=============================== ===================================================
+Setup uncertainty               0.35 ns
+Hold uncertainty                0.05 ns
+Derate, cells and nets          5% (late 1.05, early 0.95)
+Derate, SRAM macros             10%, since the kit's view is typical only
+Transition limit                0.5 ns, also on the SRAM address and mask pins
+Port drivers and loads          sky130_fd_sc_hd__buf_4, 10 fF (20 fF on desc_*)
+=============================== ===================================================
+
+12.2 Register to register
+-------------------------
+
+At 12.5 ns, the setup uncertainty and the 5% derate leave about 11.6 ns of
+derated path, and the registers' clock-to-output and setup times at the slow
+corner leave about 10.5 ns for logic and wire (estimate). A stage holds at
+most about 8 ns of logic (a full adder or a four-input multiplexer takes about
+1.2 ns there), which leaves the rest for wire. Every multiplier in the lanes
+and the normalizer is pipelined over two stages.
+
+12.3 SRAM read data
+-------------------
+
+Read data leaves a macro about 0.58 ns after the falling edge (typical view
+with the 10% derate), 6.83 ns after the rising edge. The read data register
+then has 12.5 - 6.83 - 0.35 = 5.32 ns, and after its setup time, the derate on
+the wire and the skew between the macro's clock pin and the register, about
+4.6 ns remain for the wire (estimate). No logic stands ahead of the read data
+register.
+
+12.4 Ports
+----------
+
+Every input is registered at its pin and every output is driven from a
+register at its pin, because the die is about 2.9 mm across. The budgets
+outside are the specification's, measured from the mean clock arrival at the
+registers, and leave the times below inside the block.
+
+================================= ========== ============ =========================
+Interface                         Outside    Period       Inside, less uncertainty
+================================= ========== ============ =========================
+Pixels, events, ready, busy       5.0 ns     12.5 ns      7.15 ns
+Descriptor link                   6.8 ns     12.5 ns      5.35 ns
+Ring                              20 ns      50 ns        29.65 ns
+Scan ports (func)                 40%        12.5, 50 ns  60% less 0.35 ns
+Every port (shift)                20 ns      50 ns        29.65 ns
+================================= ========== ============ =========================
+
+12.5 Crossings and exceptions
+-----------------------------
+
+Paths between clk and ring_clk end at the first synchronizer stages and at the
+registers that take data qualified by a synchronized handshake. They are bounded
+by one clk period (12.5 ns) without clock latency, and their hold check is
+cut, since the clocks are asynchronous. Both reset ports are bounded the same
+way, since each is released through a reset synchronizer. No multicycle path
+and no false path inside one clock is used.
+
+13. Protocol and pipeline models
+================================
+
+13.1 Models and results
+-----------------------
+
+Two Murphi models check the event link and label protocol of one view, and
+one bank's update pipeline cycle by cycle. ``make model`` builds and runs
+them outside CI. Each model also has variants that put back an earlier
+design. These must fail, so that every run shows that the checks can fail. A
+run that takes more than five minutes fails. The results of ``make model`` on
+the build machine are listed below (four threads, one for the event link's
+variants so that their traces repeat).
+
+================== ======================================= ============ ======== =============================================
+Run                Design                                  States       Time     Result
+================== ======================================= ============ ======== =============================================
+event_link         Adopted protocol                        14,454,576   144 s    No error, liveness proved
+bank_pipeline      Adopted pipeline                        1,044,564    58 s     No error
+event_keep_b       Merge with a busy A leaves B alone      1,085        0 s      Fails as expected, close of a label the
+                                                                                 segmenter had freed was executed
+event_early_start  Event starts one cycle early            44           0 s      Fails as expected, closed object's count
+                                                                                 differs from its pixels and merges
+bank_per_half      Per-half compare, masked pixel writes   827,754      2 s      Fails as expected, undefined read data
+                                                                                 reached a merge add
+bank_two_sources   Two forwarding sources                  3,752        0 s      Fails as expected, undefined read data
+                                                                                 reached a merge add
+================== ======================================= ============ ======== =============================================
+
+The whole run took 3 minutes 40 seconds. The state counts of the failing bank
+variants change from run to run, because their four threads stop at the first
+error that any of them finds.
+
+The event link model checks the following in every state or step:
+
+* Ownership. A label that the segmenter holds open contains only pixels of its
+  own object and of objects merged into it, a label that the segmenter may
+  reuse is empty, busy is never raised for a label that the segmenter holds,
+  no pixel is counted into a label while its event clears it, and no pixel
+  of a freed label is counted.
+* Data. A closed label's count and its set of objects equal what the
+  segmenter sent for the object and the objects merged into it.
+* Order. Events start in transfer order and only after the pixels sent before
+  or with them are counted, which the data check sees at every close.
+* Queue. No event is taken into a full queue, and the busy labels always equal
+  the held events plus the running one.
+* Deadlock. From every reachable state the view can return to idle with every
+  label reusable (a liveness property), and no state is without a next step.
+
+The bank model checks that every result equals the saturating sum of the
+updates issued before it, in issue order, that the array with the pending
+write laid over it equals that sum in every state, that every read-and-clear
+returns the current word, and that undefined read data never reaches a
+written half or a returned word.
+
+13.2 Findings
+-------------
+
+The traces of the failing variants are the findings below, with cycles
+counted from the first operation or pixel. Each becomes a case of the
+testbench's ``test=hazards`` run, with the adopted design's outcome as the
+expected one.
+
+.. list-table:: The counterexamples of the models
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Trace
+     - Adopted outcome
+   * - bank_per_half
+     - A pixel increments the low half of a word in cycle 1, and a merge adds
+       into the same word in cycle 4. The macro latches the merge's read at
+       the edge at which it latches the pixel's masked write. The low half is
+       forwarded from the second copy, but the high half has no match, since
+       the pixel did not write it, and is taken from the undefined read data.
+       A pixel increment of the other half or a read-and-clear at that
+       distance fails the same way.
+     - The whole word is forwarded from the second copy, and both halves are
+       correct.
+   * - bank_two_sources
+     - A pixel increments a word in cycle 1, an operation on another word runs
+       in cycle 3 and a merge adds into the first word in cycle 4. The pixel's
+       write is in the second copy, which this variant does not forward from,
+       and the merge reads undefined data.
+     - The second copy is forwarded.
+   * - event_keep_b
+     - Label 0's object is opened in cycle 1 and closed in cycle 2. In cycle 3
+       label 1's object is opened and a merge of 1 into 0 is offered, which is
+       discarded for the busy A without touching label 1. Label 1 never becomes
+       busy, so the close of label 1 that the segmenter offers in cycle 4 is
+       executed on a label that the segmenter had freed. A segmenter that
+       waited instead would have reused label 1 with the old object's count
+       in it.
+     - The merge queues a clear of label 1, which is busy from cycle 4, and the
+       close of label 1 is discarded.
+   * - event_early_start
+     - Label 0's first pixel and the close of label 0 are transferred in the
+       same cycle, and the close starts one cycle before the pixel is counted.
+       The close reads N = 0 instead of 1.
+     - The close starts after the pixel is counted, and its N is 1.
+
+The adopted protocol and pipeline passed every check in the state spaces
+listed above.
+
+13.3 Decisions
+--------------
+
+Writing the models required the decisions below. Those that the RTL must
+follow are stated in the sections named.
+
+1. A read latched at the edge of a write of the same word returns undefined
+   data for the whole word, masked write or not, because the macro defines no
+   read data for that case. This is what makes the per-half forwarding fail
+   for the half that the pixel did not write.
+2. The undefined word is any value, chosen freely, and is also marked, so that
+   a check fails when it reaches a result whatever value it takes.
+3. The bank model issues any operation in any cycle, a superset of what the
+   slot arbiter produces (section 4.1). The pipeline has no stall, so nothing
+   in it can wait.
+4. A merge discarded for a busy A takes a queue entry to clear B
+   (section 5.1). The interface specification, section 3.2, says that a
+   discarded event takes no entry, which holds for every other discard.
+5. Pixels and events are checked against busy as driven in their own cycle.
+   A pixel transferred with the event that frees its label is counted before
+   the event, and a pixel of that label one cycle later is dropped.
+6. An event starts only when every pixel transferred before it or in its
+   cycle has been counted (section 5.1). The model's pixel path is two cycles
+   long, the design's twelve.
+7. The segmenter samples busy and acts on it in the same cycle, and reuses a
+   label in the first cycle that the rule allows, which is the most demanding
+   reading of the interface specification, section 3.2. Busy is always high
+   in the first cycle after the transfer, so a rule of one cycle instead of
+   two would release no label earlier.
+8. The segmenter may also send events and pixels that name labels it has
+   freed, so that every row of the discard table is reached.
+9. In the event link model a merge's or a close's bank work is done at once
+   when the event starts, and the engine finishes in any later cycle.
+   Collisions of pixels and merges on one word are the bank model's part.
+
+13.4 What the models leave out
+------------------------------
+
+Both models are cut down to finish within five minutes. The table below gives
+the sizes that they use against the design's.
+
+=============================== ================ ================================
+Item                            Design           Model
+=============================== ================ ================================
+Views                           2                1
+Labels                          16               3
+Events held, and one running    8                2
+Pixel path to the banks         12 cycles        2 cycles
+Pixels of one object            any              3, merged objects included
+Bank words                      512              1 with data, 1 without
+Bin saturation                  65,535           2
+Merge add, each half            0 to 65,535      0 or 1
+=============================== ================ ================================
+
+The event link model with up to six pixels an object took 42.8 million states
+and eight minutes, and the bank model with bins saturating at 3 took ten
+minutes, so both were cut down to the sizes above. An object identity is
+reused only when nothing refers to it any more, and no event names a label
+that the segmenter has never opened. The models leave out the view enables,
+both resets, the bank clear, the descriptor unit and its sharing between the
+views, the ring, the status counters and the second ECO's ready limit. The
+RTL forms its forwarding matches one cycle ahead of the update stage, while
+the bank model compares in the update stage. These are covered by the
+testbench runs alone.
