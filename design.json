@@ -31,12 +31,13 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tda_tb",
-    "files": ["tb/tda_tb.sv"],
+    "files": ["tb/tda_tb_pkg.sv", "tb/tda_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=stalls", "+test=hazards", "+test=resets", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=stalls", "+test=stalls +seed=2",
+                 "+test=hazards +part=1", "+test=hazards +part=2", "+test=resets", "+test=ring"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tda_model.py",
