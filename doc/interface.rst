@@ -461,7 +461,12 @@ counters are cleared, and the descriptor sequence number restarts at 0.
 -------------------
 
 ``ring_rst_n`` alone returns the ring registers to their reset values while
-the clk domain keeps running. ``ring_out_valid`` is 0 during the reset. The
+the clk domain keeps running. The ring's reset synchronizer releases the
+ring logic at the second ring_clk edge after ``ring_rst_n`` rises, so the ring
+is in reset until then. ``ring_out_valid`` is 0 during the reset, and bytes
+sampled at the first two ring_clk edges after the release are neither
+forwarded nor taken. The first byte that the ring takes is the one sampled
+at the third edge. The
 clk domain ignores the control handshake while it sees the ring reset, then
 takes the ring's reset values within 300 ns of the release of ``ring_rst_n``. No false write or
 snapshot follows a reset of either domain.
@@ -470,9 +475,11 @@ snapshot follows a reset of either domain.
 ------------------
 
 Both resets must be held for at least eight ring_clk periods (400 ns), alone
-or together, with both clocks running. The first transfer on any port may
-follow in the first cycle after the release, and is refused by ``evt_ready``
-until the bank clear has ended.
+or together, with both clocks running. An access may follow in the first
+cycle after the release. On the event links it is refused by ``evt_ready``
+until the bank clear has ended, pixels are not counted before the third
+line start after the clear, and ring bytes are taken from the third ring_clk
+edge after the release (section 6.2).
 
 7. Pin order
 ============
