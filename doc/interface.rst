@@ -162,7 +162,8 @@ Bins are 16 bits and saturate at 65,535. The interior-pixel count N is
 20 bits and saturates at 1,048,575.
 
 A pixel whose label is busy (``evt_busy[L]`` high in the pixel's cycle)
-is not counted at all, and the view's busy-pixel counter is incremented.
+is not counted at all, and the view's busy-pixel counter is incremented if
+the view is counting. While the view is not counting no pixel is checked.
 
 2.3 Line check
 --------------
