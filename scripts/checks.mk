@@ -1,0 +1,133 @@
+# -----------------------------------------------------------------------------
+# checks.mk: scan shift, reset simulation and ECO room checks
+# -----------------------------------------------------------------------------
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_ROOT)/tools/checks.mk
+
+CHECKS_OUT       ?= $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW      ?= $(CHECKS_ROOT)/build/tda/flow
+CHECKS_NETLIST   ?= $(CHECKS_FLOW)/final.v
+CHECKS_CHAINS    ?= $(CHECKS_FLOW)/scan_chains.txt
+CHECKS_SYNTH     ?= $(CHECKS_ROOT)/build/tda/synth/tda.v
+CHECKS_DEF       ?= $(CHECKS_FLOW)/final.def
+CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_HASH      := $(CHECKS_OUT)/hash
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+CHECKS_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECKS_SRAMS   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+CHECKS_RTL     := $(CHECKS_ROOT)/design.json $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c \
+                    "import json; print(' '.join(json.load(open('$(CHECKS_ROOT)/design.json'))['files']))"))
+CHECKS_MODELS  := $(wildcard $(CHECKS_ROOT)/tb/models/*.v)
+CHECKS_MAKE    := $(CHECKS_ROOT)/scripts/checks.mk $(CHECKS_ROOT)/tools/checks.mk
+CHECKS_CELLS   := $(CHECKS_KIT)/primitives.v $(CHECKS_KIT)/sky130_fd_sc_hd.v $(CHECKS_MODELS)
+CHECKS_LEFS    := $(CHECKS_FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                  $(CHECKS_FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                  $(wildcard $(CHECKS_SRAMS)/sky130_sram_*8x1024_8.lef $(CHECKS_SRAMS)/sky130_sram_*32x512_8.lef)
+
+CHECKS_SCAN_INPUTS   = $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELLS) $(CHECKS_MAKE) \
+                       $(addprefix $(CHECKS_ROOT)/scripts/,scan_shift.sv scan_shift.tcl)
+CHECKS_XCHECK_INPUTS = $(CHECKS_RTL) $(CHECKS_SYNTH) $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_CELLS) $(CHECKS_MAKE) \
+                       $(addprefix $(CHECKS_ROOT)/scripts/,xcheck.sv xcheck.tcl)
+CHECKS_XTEST_INPUTS  = $(CHECKS_RTL) $(CHECKS_MODELS) $(CHECKS_MAKE) \
+                       $(addprefix $(CHECKS_ROOT)/scripts/,xcheck.sv xcheck.tcl test_xcheck.tcl)
+CHECKS_ECO_INPUTS    = $(CHECKS_DEF) $(CHECKS_LEFS) $(CHECKS_MAKE) $(CHECKS_ROOT)/scripts/eco_room.tcl
+
+CHECKS_ENV  = TDA_SIM_RTL='$(CHECKS_SIM_RTL)' TDA_SIM_GATES='$(CHECKS_SIM_GATES)'
+CHECKS_OPEN = FLOW_HOME=$(CHECKS_FLOW_HOME) openroad -threads 4 -no_init -no_splash -exit
+
+# -----------------------------------------------------------------------------
+# Content hashes
+# -----------------------------------------------------------------------------
+
+# A check runs again when the content of an input or the tool's version
+# changed, never for a newer date alone. A failed check leaves no report, so
+# it runs again on the next call.
+define checks_hash
+	@mkdir -p $(@D)
+	@{ $(2) && for input in $(1); do sha256sum < $$input || exit 1; done; } > $@.inputs
+	@sha256sum < $@.inputs > $@.new && rm $@.inputs
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# Runs one check from the project's root, appends its seconds to times.txt
+# and keeps the report only when the check passed
+define checks_run
+	@mkdir -p $(@D)
+	@rm -f $@
+	@cd $(CHECKS_ROOT) && start=$$(date +%s); $(1) > $@.log 2>&1; status=$$?; \
+	  echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s exit $$status" >> $(CHECKS_OUT)/times.txt; \
+	  grep -v '^\[INFO' $@.log; test $$status -eq 0 && mv $@.log $@
+endef
+
+.PHONY: checks-force
+checks-force:
+
+$(CHECKS_HASH)/scan_shift.hash: checks-force
+	$(call checks_hash,$(CHECKS_SCAN_INPUTS),$(CHECKS_SIM_VERSION))
+
+$(CHECKS_HASH)/scan_shift_test.hash: checks-force
+	$(call checks_hash,$(CHECKS_SCAN_INPUTS) $(CHECKS_ROOT)/scripts/test_scan_shift.tcl,$(CHECKS_SIM_VERSION))
+
+$(CHECKS_HASH)/xcheck.hash: checks-force
+	$(call checks_hash,$(CHECKS_XCHECK_INPUTS),$(CHECKS_SIM_VERSION))
+
+$(CHECKS_HASH)/xcheck_test.hash: checks-force
+	$(call checks_hash,$(CHECKS_XTEST_INPUTS),$(CHECKS_SIM_VERSION))
+
+$(CHECKS_HASH)/eco_room.hash: checks-force
+	$(call checks_hash,$(CHECKS_ECO_INPUTS),openroad -version)
+
+$(CHECKS_HASH)/eco_room_test.hash: checks-force
+	$(call checks_hash,$(CHECKS_ECO_INPUTS) $(CHECKS_ROOT)/scripts/test_eco_room.tcl,openroad -version)
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+$(CHECKS_OUT)/scan_shift.rpt: $(CHECKS_HASH)/scan_shift.hash
+	$(call checks_run,$(CHECKS_ENV) tclsh scripts/scan_shift.tcl $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_OUT)/scan_shift)
+
+$(CHECKS_OUT)/scan_shift_test.rpt: $(CHECKS_HASH)/scan_shift_test.hash
+	$(call checks_run,$(CHECKS_ENV) tclsh scripts/test_scan_shift.tcl $(CHECKS_NETLIST) $(CHECKS_CHAINS) $(CHECKS_OUT)/scan_shift_test)
+
+# -----------------------------------------------------------------------------
+# Four-state reset simulation
+# -----------------------------------------------------------------------------
+
+$(CHECKS_OUT)/xcheck.rpt: $(CHECKS_HASH)/xcheck.hash
+	$(call checks_run,$(CHECKS_ENV) tclsh scripts/xcheck.tcl $(CHECKS_OUT)/xcheck --chains $(CHECKS_CHAINS) \
+	  rtl synth:$(CHECKS_SYNTH) routed:$(CHECKS_NETLIST))
+
+$(CHECKS_OUT)/xcheck_test.rpt: $(CHECKS_HASH)/xcheck_test.hash
+	$(call checks_run,$(CHECKS_ENV) tclsh scripts/test_xcheck.tcl $(CHECKS_OUT)/xcheck_test)
+
+# -----------------------------------------------------------------------------
+# ECO room
+# -----------------------------------------------------------------------------
+
+$(CHECKS_OUT)/eco_room.rpt: $(CHECKS_HASH)/eco_room.hash
+	$(call checks_run,TDA_DEF=$(CHECKS_DEF) $(CHECKS_OPEN) scripts/eco_room.tcl)
+
+$(CHECKS_OUT)/eco_room_test.rpt: $(CHECKS_HASH)/eco_room_test.hash
+	$(call checks_run,FLOW_HOME=$(CHECKS_FLOW_HOME) tclsh scripts/test_eco_room.tcl $(CHECKS_DEF) $(CHECKS_OUT)/eco_room_test)
+
+# Each target ends on its report's verdict, also when nothing had to run
+.PHONY: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test checks
+scan-shift: $(CHECKS_OUT)/scan_shift.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+scan-shift-test: $(CHECKS_OUT)/scan_shift_test.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+xcheck: $(CHECKS_OUT)/xcheck.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+xcheck-test: $(CHECKS_OUT)/xcheck_test.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+eco-room: $(CHECKS_OUT)/eco_room.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+eco-room-test: $(CHECKS_OUT)/eco_room_test.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+checks: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test
