@@ -90,12 +90,58 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 
 # Soft blockages over the channel mouths, only once global routing overflows
-export TDA_CHANNEL_BLOCKAGES  = 0
+export TDA_CHANNEL_BLOCKAGES  = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TDA_FLOW)/channel_mouths.tcl
+
+# Scan chains: seven on clk and one on ring_clk, stitched by location before
+# the placement is repaired, so that repair buffers the chains' long wires.
+# Each chain reaches its scan_out through an AND gate with scan_en.
+export TDA_SCAN_CHAINS_CLK    = 7
+export TDA_SCAN_OUT_GATE      = sky130_fd_sc_hd__and2_2
+export TDA_TIE_CELL           = sky130_fd_sc_hd__conb_1
+export TDA_SCAN_CHAINS        = $(TDA_OUT)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL  = $(TDA_FLOW)/scan_stitch.tcl
+
+export PRE_DETAIL_PLACE_TCL   = $(TDA_FLOW)/padding.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and timing repair
+# -----------------------------------------------------------------------------
+
+# The repair after the tree runs in the hook, once the constraints have been
+# read again with propagated clocks
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TDA_FLOW)/padding.tcl
+export POST_CTS_TCL           = $(TDA_FLOW)/cts_repair.tcl
+export TDA_SHIFT_SDC          = $(TDA_ROOT)/constraints/tda_shift.sdc
+export TDA_CLOCK_ROOT_BUFFER  = sky130_fd_sc_hd__clkbuf_8
+
+# Slew margin in percent for the scan enable tree, which is repaired apart
+# because both modes hold scan_en constant
+export TDA_SCAN_ENABLE_SLEW_MARGIN = 20
+
+# Margins in ns
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.10
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Share of each layer's tracks held back in global routing, set from the
+# congestion map of the global routes. The layers are used to 7 to 15%, and
+# the routes overflowed by single tracks only, at the edges of the rear banks'
+# channel and of front_line0, while the detailed routes came out clean, so
+# little is held back.
+export TDA_LAYER_ADJUSTMENTS = met1 0.15 met2 0.20 met3 0.10 met4 0.10
+export PRE_GLOBAL_ROUTE_TCL  = $(TDA_FLOW)/route_layers.tcl
+
+# Antennas are repaired in the hook, with a margin below the rule, after
+# the scan enable tree
+export SKIP_ANTENNA_REPAIR   = 1
+export TDA_ANTENNA_DIODE     = sky130_fd_sc_hd__diode_2
+export POST_GLOBAL_ROUTE_TCL = $(TDA_FLOW)/grt_repair.tcl

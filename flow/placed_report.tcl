@@ -13,7 +13,7 @@ foreach lib [glob $root/build/tda/lib/sky130_sram_*.lib] {
 }
 read_db $::env(FLOW_RESULTS)/3_place.odb
 read_sdc $root/constraints/tda_func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(FLOW_PARASITICS)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -153,8 +153,11 @@ set config [read $handle]
 close $handle
 regexp -line {^export MIN_ROUTING_LAYER[ \t]*=[ \t]*(\S+)} $config -> low_layer
 regexp -line {^export MAX_ROUTING_LAYER[ \t]*=[ \t]*(\S+)} $config -> high_layer
+regexp -line {^export TDA_LAYER_ADJUSTMENTS[ \t]*=[ \t]*(.*)$} $config -> adjustments
 set_routing_layers -signal $low_layer-$high_layer
-set_global_routing_layer_adjustment $low_layer-$high_layer 0.2
+foreach {layer share} $adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 file delete $reports/placed_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $reports/placed_congestion.rpt
 

@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes
+grt_1,2026-12-22,5a55c97,global route,1.329,0.000,0.106,63,,,"held back 0.40 0.30 0.20 0.15 on met1 to met4; overflow at the west mouth of the rear banks' channel and southwest of the notch"
+grt_2,2026-12-22,5a55c97,global route,0.723,0.000,0.084,2,,,"held back 0.25 0.25 0.15 0.10; two tracks at the rear banks' channel mouth"
+signoff_1,2026-12-22,5a55c97,sign-off,1.280,0.000,0.085,0,0,488119,"channel mouth blockages; FAIL: scan_en tree slew (809 pins, 0.91 ns at ss), bench test=resets, no record row"
+grt_3,2026-12-22,5a55c97,global route,1.721,0.000,0.084,1,,,"estimates by the kit's max rules, scan_en tree repaired; one track in the rear banks' channel"
+signoff_2,2026-12-22,7139cdd,sign-off,1.761,0.000,0.105,0,0,489647,"held back 0.15 0.20 0.10 0.10; FAIL: mutants 83.3% (testbench), every layout check passes"
