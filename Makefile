@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test lint cases model ci place early check-floorplan signoff-quick signoff clean
+.PHONY: all test lint cases model ci place early check-floorplan power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/synth.mk
@@ -59,6 +59,17 @@ ci:
 	$(MAKE) flow-check-test
 	signoff run $(CONFIG) --early build/tda/flow/placed.def
 	$(MAKE) test
+
+# Grid feed points of the sign-off, generated from the routed layout
+power-sources: flow-final
+	$(PYTHON) scripts/power_sources.py build/tda/flow/final.def build/tda/power_sources.toml
+	cmp build/tda/power_sources.toml signoff/tda_power.toml || \
+	  { echo "the feed points moved: copy build/tda/power_sources.toml to signoff/tda_power.toml"; exit 1; }
+
+# From a clean checkout to GDS, then the whole sign-off and the own checks
+signoff: flow-final power-sources
+	signoff run $(CONFIG)
+	$(MAKE) checks
 
 signoff-quick:
 	signoff run $(CONFIG) --only slack,electrical

@@ -1,4 +1,4 @@
-include = "signoff/tda.limits.toml"
+include = ["signoff/tda.limits.toml", "signoff/tda_power.toml"]
 design  = "design.json"
 
 [files]
