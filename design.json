@@ -37,7 +37,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=stalls", "+test=stalls +seed=2",
-                 "+test=hazards +part=1", "+test=hazards +part=2", "+test=resets", "+test=ring"]
+                 "+test=hazards +part=1", "+test=hazards +part=2", "+test=hazards +part=3",
+                 "+test=resets", "+test=ring"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tda_model.py",

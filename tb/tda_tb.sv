@@ -228,6 +228,7 @@ module tda_tb;
     logic [3:0]  label;
     logic [15:0] tag;
     logic [47:0] xfer;
+    logic [47:0] head;
   } expected_t;
 
   beat_t       expected_beats [2][$];
@@ -245,6 +246,8 @@ module tda_tb;
   int          descriptors_cut;
   longint      latency_max;
   bit          measure_latency;
+  int          waits [2];
+  int          contended;
 
   // Status counters since the last snapshot
   localparam int CT_BUSY_PIX = 0;
@@ -340,6 +343,8 @@ module tda_tb;
       descriptors_cut++;
     beat_index = 0;
     current_known = 1'b0;
+    waits[0] = 0;
+    waits[1] = 0;
     sequence_out = 0;
     prev_stalled = 1'b0;
     snap_known = 1'b0;
@@ -497,6 +502,7 @@ module tda_tb;
     meta.label = 4'(label);
     meta.tag = 16'(tag);
     meta.xfer = 48'(cycle);
+    meta.head = '0;
     expected_meta[v].push_back(meta);
   endfunction
 
@@ -624,6 +630,12 @@ module tda_tb;
       end
     end
 
+    // A close whose event has reached the head of the view's queue is running
+    if (pending[v].size() > 0 && pending[v][0].kind == PK_CLOSE)
+      for (int i = 0; i < expected_meta[v].size(); i++)
+        if (expected_meta[v][i].xfer == pending[v][0].xfer && expected_meta[v][i].head == 0)
+          expected_meta[v][i].head = 48'(cycle);
+
     // Labels the segmenter may use again
     for (int label = 0; label < 16; label++) begin
       if (seg_wait[v][label] && cycle >= seg_xfer[v][label] + 2 && !busy[label])
@@ -681,6 +693,24 @@ module tda_tb;
   // Scoreboard: descriptor link
   // ===========================================================================
 
+  // A running close of the other view may see one descriptor of this view
+  // started after it go first, but not two
+  function automatic void check_fairness(int v);
+    int other;
+    other = 1 - v;
+    waits[v] = 0;
+    if (expected_meta[other].size() == 0 || expected_meta[other][0].head == 0)
+      return;
+    contended++;
+    if (current_meta.head > expected_meta[other][0].head) begin
+      waits[other]++;
+      if (waits[other] > 1)
+        fail($sformatf("%s label %0d close, running since cycle %0d, waited for %0d %s descriptors",
+                       view_name(other), expected_meta[other][0].label, expected_meta[other][0].head,
+                       waits[other], view_name(v)));
+    end
+  endfunction
+
   function automatic void take_beat(logic [63:0] data, logic last);
     beat_t expected;
     int    v;
@@ -701,6 +731,7 @@ module tda_tb;
         if (is_pending_event(v, current_meta.label, current_meta.xfer))
           fail($sformatf("%s label %0d header sent while its busy bit is still high",
                          view_name(v), current_meta.label));
+        check_fairness(v);
       end
       sequence_out++;
       count_status(v, CT_DESC);
@@ -736,6 +767,7 @@ module tda_tb;
 
   bit          xfer_flag [2];
   int          offer_tag [2];
+  bit          release_offered [2];
 
   always @(posedge clk) begin
     if (checking && !finished) begin
@@ -758,6 +790,9 @@ module tda_tb;
         xfer_flag[0] = evt_valid[0] && evt_ready[0];
         xfer_flag[1] = evt_valid[1] && evt_ready[1];
       end else begin
+        if (in_clk_reset)
+          for (int v = 0; v < 2; v++)
+            release_offered[v] = evt_valid[v];
         in_clk_reset = 1'b0;
         for (int v = 0; v < 2; v++) begin
           if ($isunknown(evt_ready[v]) || $isunknown(evt_busy[v]))
@@ -822,6 +857,7 @@ module tda_tb;
   longint      ring_cycle;
   bit          ring_trace;
   int          ring_reset_edges;
+  int          ring_release_edges;
 
   function automatic void ring_reset_state();
     ring_control = 3;
@@ -940,8 +976,15 @@ module tda_tb;
           ring_reset_state();
         end
         ring_reset_edges++;
+        ring_release_edges = 0;
         if (ring_out_valid !== 1'b0 && ring_reset_edges > 2)
           fail($sformatf("ring_out_valid is %b during the ring reset", ring_out_valid));
+      end else if (in_ring_reset && ring_release_edges < 2) begin
+        // The reset synchronizer holds the ring for two more edges, whose bytes are dropped
+        ring_release_edges++;
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid is %b at edge %0d after the ring reset's release",
+                         ring_out_valid, ring_release_edges));
       end else begin
         in_ring_reset = 1'b0;
 
@@ -1020,6 +1063,9 @@ module tda_tb;
   int          pixel_rate_left [2];
   int          pixel_rate_above [2];
   int          line_length [2];
+  int          line_repeat [2];
+  int          blank_cycles [2];
+  int          pixel_gap_percent [2];
   longint      lines_started [2];
   bit          pixels_running [2];
   int unsigned custom_label [2][1024];
@@ -1092,7 +1138,10 @@ module tda_tb;
         continue;
       end
       length = line_length[v];
-      line_length[v] = COLUMNS;
+      if (line_repeat[v] > 0)
+        line_repeat[v]--;
+      else
+        line_length[v] = COLUMNS;
       segment_left = 0;
       segment_label = 0;
       segment_texture = 0;
@@ -1163,8 +1212,14 @@ module tda_tb;
         pix_same_above[v] = (flags & PF_ABOVE) != 0;
         @(negedge clk);
         drive_idle_pixel(v);
+        // Pixels may come further apart than every other cycle
+        if (pixel_gap_percent[v] > 0 && draw(RNG_PIXEL + v, 100) < pixel_gap_percent[v])
+          repeat (1 + draw(RNG_PIXEL + v, 3)) begin
+            @(negedge clk);
+            drive_idle_pixel(v);
+          end
       end
-      repeat (32) begin
+      repeat (blank_cycles[v]) begin
         @(negedge clk);
         drive_idle_pixel(v);
       end
@@ -1187,8 +1242,16 @@ module tda_tb;
     logic [3:0]  b;
     logic [15:0] tag;
     logic [15:0] gap;
-    logic [1:0]  align;
+    logic [2:0]  align;
+    logic [10:0] column;
   } request_t;
+
+  localparam int AL_ANY          = 0;
+  localparam int AL_PIXEL        = 1;
+  localparam int AL_BETWEEN      = 2;
+  localparam int AL_COLUMN       = 3;
+  localparam int AL_COLUMN_EARLY = 4;
+  localparam int AL_COLUMN_LATE  = 5;
 
   request_t    requests [2][$];
   bit          event_gate [2];
@@ -1267,11 +1330,16 @@ module tda_tb;
         end
         default: ;
       endcase
-      // Alignment with the pixel stream: 1 lands on a pixel cycle, 2 between two
-      if (request.align == 2'd1 && last_pixel[v] != cycle - 2)
-        ready_to_offer = 1'b0;
-      if (request.align == 2'd2 && last_pixel[v] != cycle - 1)
-        ready_to_offer = 1'b0;
+      // Alignment with the pixel stream. The event is sampled at the edge numbered
+      // cycle, and column is the column of the next pixel.
+      case (int'(request.align))
+        AL_PIXEL:        ready_to_offer &= (last_pixel[v] == cycle - 2);
+        AL_BETWEEN:      ready_to_offer &= (last_pixel[v] == cycle - 1);
+        AL_COLUMN:       ready_to_offer &= (last_pixel[v] == cycle - 2 && column[v] == request.column);
+        AL_COLUMN_EARLY: ready_to_offer &= (last_pixel[v] == cycle - 1 && column[v] == request.column);
+        AL_COLUMN_LATE:  ready_to_offer &= (last_pixel[v] == cycle - 1 && column[v] == request.column + 1);
+        default: ;
+      endcase
       if (!ready_to_offer)
         continue;
       auto_wait[v] = 0;
@@ -1289,7 +1357,7 @@ module tda_tb;
   endtask
 
   function automatic void queue_event(int v, logic [2:0] kind, bit close, int a, int b,
-                                      int tag = 0, int gap = 0, int align = 0);
+                                      int tag = 0, int gap = 0, int align = 0, int at_column = 0);
     request_t request;
     request.kind = kind;
     request.close = close;
@@ -1297,7 +1365,8 @@ module tda_tb;
     request.b = 4'(b);
     request.tag = 16'(tag);
     request.gap = 16'(gap);
-    request.align = 2'(align);
+    request.align = 3'(align);
+    request.column = 11'(at_column);
     requests[v].push_back(request);
     if (workload_tracking && tag > 0 && tag < 64)
       line_events[tag]++;
@@ -1352,6 +1421,50 @@ module tda_tb;
       rst_n = 1'b1;
     if (ring_domain)
       ring_rst_n = 1'b1;
+  endtask
+
+  // Releases the resets between two ring_clk edges once they have been held for
+  // 400 ns. A released ring gets two bytes that its reset synchronizer must drop
+  // (taken, they would start a MIN_COUNT write) and then a VERSION read.
+  task automatic release_with_access(bit clk_domain, bit ring_domain, realtime asserted_at);
+    logic [7:0] bytes [6];
+    int         replies_before;
+    bytes = '{8'h2A, 8'h81, 8'h2A, 8'h03, 8'h00, 8'h00};
+    replies_before = replies;
+    release_offered[0] = 1'b0;
+    release_offered[1] = 1'b0;
+    @(negedge ring_clk);
+    while ($realtime < asserted_at + 400.0)
+      @(negedge ring_clk);
+    for (int i = 0; i < 6; i++) begin
+      if (ring_domain) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = bytes[i];
+      end
+      if (i == 0) begin
+        #5.0;
+        if (clk_domain)
+          rst_n = 1'b1;
+        if (ring_domain)
+          ring_rst_n = 1'b1;
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(draw(RNG_RING, 256));
+    ring_idle(2);
+    if (ring_domain && (replies != replies_before + 1 || last_reply != 16'h0100))
+      fail($sformatf("VERSION read after the ring reset: %0d replies, last %04h",
+                     replies - replies_before, last_reply));
+    if (clk_domain && !(release_offered[0] && release_offered[1]))
+      stimulus_fault("no event offered in the first cycle after the clk reset");
+  endtask
+
+  // Closes of empty labels, offered in both views across a clk reset's release
+  task automatic offer_at_release();
+    clear_requests();
+    for (int v = 0; v < 2; v++)
+      queue_event(v, EK_EXPLICIT, 1'b1, 13 + v, 0);
   endtask
 
   // ===========================================================================
@@ -1449,6 +1562,30 @@ module tda_tb;
     if (!value[0])
       fail("SNAPSHOT never reported complete after a reset");
     snap_has_alternative = 1'b0;
+  endtask
+
+  // A SNAPSHOT write followed, with no gap, by a read frame
+  task automatic snapshot_then_read(int unsigned address, output logic [15:0] value);
+    int replies_before;
+    replies_before = replies;
+    ring_frame(8'h2A, 8'h82, 8'h01, 8'h00, 1'b0);
+    ring_frame(8'h2A, 8'(address & 7'h7F), 8'(draw(RNG_RING, 256)), 8'(draw(RNG_RING, 256)));
+    ring_idle(2);
+    if (replies == replies_before)
+      fail($sformatf("no reply to a ring read of %02h", address));
+    value = last_reply;
+  endtask
+
+  task automatic snapshot_wait();
+    logic [15:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      ring_read(2, value);
+      polls++;
+    end while (!value[0] && polls < 20);
+    if (!value[0])
+      fail("SNAPSHOT never reported complete");
   endtask
 
   task automatic snapshot_check();
@@ -1834,6 +1971,20 @@ module tda_tb;
       fail($sformatf("%s busy[%0d] still high after %0d cycles", view_name(v), label, limit));
   endtask
 
+  // Every label of a view with counts, closed
+  task automatic close_all(int v);
+    bit used;
+    for (int label = 0; label < 16; label++) begin
+      used = ncount[v][label] != 0;
+      for (int bank = 0; bank < 3; bank++)
+        for (int i = 0; i < 64; i++)
+          used |= hist[v][label][bank][i] != 0;
+      if (used && !reserved[v][label])
+        queue_event(v, EK_WAIT_LABELS, 1'b1, label, 0);
+    end
+    wait_idle();
+  endtask
+
   task automatic close_and_wait(int v, int label);
     queue_event(v, EK_WAIT_LABELS, 1'b1, label, 0);
     wait_idle();
@@ -1930,13 +2081,16 @@ module tda_tb;
 
   task automatic test_stalls();
     longint start;
+    int     contended_before;
     bit     filled [2];
     bring_up();
     pixel_rate_interior[0] = 200;
     pixel_rate_interior[1] = 200;
     wait_lines(0, 1);
 
-    step("stalls: random ready and event timing");
+    step("stalls: random ready, event and pixel timing");
+    pixel_gap_percent[0] = 15;
+    pixel_gap_percent[1] = 15;
     ready_mode = DR_RANDOM;
     ready_percent = 50;
     for (int i = 0; i < 120; i++) begin
@@ -1973,6 +2127,21 @@ module tda_tb;
     ready_mode = DR_HIGH;
     wait_idle();
 
+    step("stalls: closes of both views at once");
+    contended_before = contended;
+    ready_mode = DR_RANDOM;
+    ready_percent = 40;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 3; i++)
+        for (int v = 0; v < 2; v++)
+          queue_event(v, EK_AUTO_CLOSE, 1'b1, 0, 0);
+      wait_idle();
+    end
+    ready_mode = DR_HIGH;
+    $display("BENCH stalls: %0d headers while a close of the other view was running", contended - contended_before);
+    if (contended - contended_before < 6)
+      stimulus_fault("the closes of both views did not meet at the descriptor unit");
+
     step("stalls: a stall at every beat");
     for (int beat = 0; beat < BEATS; beat++) begin
       stall_beat = beat;
@@ -1990,10 +2159,11 @@ module tda_tb;
   // ===========================================================================
 
   task automatic test_hazards();
-    if (test_part == 2)
-      hazards_saturation();
-    else
-      hazards_collisions();
+    case (test_part)
+      2: hazards_saturation();
+      3: hazards_pipeline();
+      default: hazards_collisions();
+    endcase
   endtask
 
   task automatic hazards_collisions();
@@ -2121,6 +2291,122 @@ module tda_tb;
   endtask
 
   // ===========================================================================
+  // Hazards, part 3: the bank and event model traces
+  // ===========================================================================
+
+  task automatic hazards_pipeline();
+    int discards_before;
+    int busy_before;
+    int descriptors_before;
+    int small_before;
+    bring_up();
+    for (int label = 0; label < 12; label++)
+      reserved[0][label] = 1'b1;
+
+    // Gray 0x10 and 0x30 are levels 0 and 1. A flat run of level 0 hits the low
+    // half of word 0 in both pair banks and the high half of LBP word 28
+    // (code 57). The alternating run hits pair words 0 and 4 in turn, and LBP
+    // words 28 and 29, so one pixel's word is followed by another word two
+    // cycles later. Label 2 supplies both halves of those words when it is
+    // merged, level 0 in its first half and level 1 in its second.
+    step("hazards: merge adds three cycles after a pixel of A");
+    pattern_auto(0);
+    pattern_fill(0, 0, 383, 0, GM_FLAT, 8'h10, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 384, 767, 1, GM_ALT, 8'h10, 8'h30, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 768, 895, 2, GM_FLAT, 8'h10, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 896, 1023, 2, GM_FLAT, 8'h30, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_commit(0);
+    wait_lines(0, 3);
+    for (int k = 0; k < 4; k++) begin
+      wait_lines(0, 1);
+      queue_event(0, EK_WAIT_LABELS, 1'b0, 0, 2, 0, 40 + k);
+      wait_lines(0, 1);
+      queue_event(0, EK_WAIT_LABELS, 1'b0, 1, 2, 0, 808 + k);
+    end
+    wait_idle();
+    wait_lines(0, 1);
+    close_and_wait(0, 0);
+    close_and_wait(0, 1);
+    close_and_wait(0, 2);
+
+    // The freed label's last counted pixel is sent with its event, one cycle
+    // before it or one cycle after it, so the first reads and clears of that
+    // label come as close behind its last increments as the design allows
+    step("hazards: read and clear right after a pixel of B");
+    pattern_auto(0);
+    pattern_fill(0, 100, 611, 3, GM_FLAT, 8'h10, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 700, 800, 4, GM_FLAT, 8'h30, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_commit(0);
+    wait_lines(0, 2);
+    for (int align = AL_COLUMN; align <= AL_COLUMN_LATE; align++) begin
+      wait_lines(0, 1);
+      queue_event(0, EK_WAIT_LABELS, 1'b0, 4, 3, 0, 0, align, 300);
+      wait_lines(0, 1);
+      queue_event(0, EK_WAIT_LABELS, 1'b1, 3, 0, 0, 0, align, 300);
+    end
+    wait_idle();
+    wait_lines(0, 1);
+    close_and_wait(0, 4);
+
+    // Close 5, merge 6 into the busy 5 in the next cycle and close 6 in the
+    // cycle after. Label 6 keeps sending pixels while it is busy.
+    step("hazards: close, merge into the closed label, close of the merged label");
+    pattern_auto(0);
+    pattern_fill(0, 100, 300, 5, GM_RAMP, 8'h20, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 400, 600, 6, GM_ALT, 8'h60, 8'hA0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_commit(0);
+    wait_lines(0, 2);
+    pattern_auto(0);
+    pattern_fill(0, 4, 60, 6, GM_ALT, 8'h60, 8'hA0, PF_INTERIOR | PF_LEFT | PF_ABOVE | PF_STRICT);
+    pattern_commit(0);
+    discards_before = events_discarded[0];
+    busy_before = pixels_busy[0];
+    queue_event(0, EK_EXPLICIT, 1'b1, 5, 0, 0, 0, AL_COLUMN, 8);
+    queue_event(0, EK_EXPLICIT, 1'b0, 5, 6);
+    queue_event(0, EK_EXPLICIT, 1'b1, 6, 0);
+    pattern_auto(0);
+    pattern_commit(0);
+    wait_idle();
+    if (events_discarded[0] - discards_before != 2)
+      stimulus_fault($sformatf("%0d of the three events were discarded, not 2",
+                               events_discarded[0] - discards_before));
+    if (pixels_busy[0] - busy_before < 20)
+      stimulus_fault($sformatf("only %0d pixels of the busy label were sent", pixels_busy[0] - busy_before));
+    pattern_auto(0);
+    pattern_fill(0, 500, 520, 6, GM_RAMP, 8'h40, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_commit(0);
+    pattern_auto(0);
+    pattern_commit(0);
+    if (ncount[0][6] != 21)
+      stimulus_fault($sformatf("reused label 6 holds %0d pixels, not 21", ncount[0][6]));
+    close_and_wait(0, 6);
+
+    // The only interior pixel of label 7 and its close in one cycle, and the
+    // close one cycle before and one cycle after that pixel
+    step("hazards: first pixel and close in one cycle");
+    set_min_count(1);
+    descriptors_before = closes_desc[0];
+    small_before = closes_small[0];
+    for (int align = AL_COLUMN; align <= AL_COLUMN_LATE; align++) begin
+      pattern_auto(0);
+      pattern_fill(0, 500, 500, 7, GM_FLAT, 8'h40, 0, PF_INTERIOR | PF_STRICT);
+      pattern_commit(0);
+      queue_event(0, EK_EXPLICIT, 1'b1, 7, 0, 0, 0, align, 500);
+      pattern_auto(0);
+      pattern_commit(0);
+      wait_idle();
+      wait_lines(0, 1);
+    end
+    if (closes_desc[0] - descriptors_before != 2 || closes_small[0] - small_before != 1)
+      stimulus_fault("the first-pixel closes did not give two descriptors and one small close");
+
+    for (int label = 0; label < 12; label++)
+      reserved[0][label] = 1'b0;
+    wait_idle();
+    snapshot_check();
+  endtask
+
+  // ===========================================================================
   // Hazards, part 2: saturated counts and a saturated status counter
   // ===========================================================================
 
@@ -2158,8 +2444,20 @@ module tda_tb;
 
     queue_event(0, EK_WAIT_LABELS, 1'b0, 0, 1);
     wait_idle();
-    close_and_wait(0, 0);
-    close_and_wait(1, 2);
+
+    // Each label of both views holds a count above 65,535 in turn
+    step("hazards: a large count merged through every label");
+    pixel_mode[0] = PM_BLANK;
+    pixel_mode[1] = PM_BLANK;
+    for (int i = 1; i < 16; i++) begin
+      queue_event(0, EK_WAIT_LABELS, 1'b0, i, i - 1);
+      queue_event(1, EK_WAIT_LABELS, 1'b0, (i + 2) % 16, (i + 1) % 16);
+    end
+    wait_idle();
+    if (ncount[0][15] <= BIN_MAX || ncount[1][1] <= BIN_MAX)
+      stimulus_fault("the merged counts are not above 65,535");
+    close_and_wait(0, 15);
+    close_and_wait(1, 1);
     for (int label = 0; label < 3; label++) begin
       reserved[0][label] = 1'b0;
       reserved[1][label] = 1'b0;
@@ -2192,6 +2490,7 @@ module tda_tb;
 
   task automatic test_resets();
     logic [15:0] value;
+    realtime     asserted;
     real         offset;
     int          min_value;
 
@@ -2208,20 +2507,7 @@ module tda_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checking = 1'b1;
-    ring_idle(8);
-    @(negedge ring_clk);
-    fork
-      ring_frame(8'h2A, 8'h03, 8'h00, 8'h00);
-      begin
-        @(negedge ring_clk);
-        #5.0;
-        rst_n = 1'b1;
-        ring_rst_n = 1'b1;
-      end
-    join
-    ring_idle(2);
-    if (last_reply != 16'h0100)
-      fail($sformatf("VERSION read right after the reset gave %04h", last_reply));
+    release_with_access(1'b1, 1'b1, $realtime);
     wait_counting();
     wait_idle();
 
@@ -2236,8 +2522,10 @@ module tda_tb;
     ready_mode = DR_LOW;
     wait_cycles(5);
     #2.1;
-    pulse_reset(1'b1, 1'b0);
-    clear_requests();
+    rst_n = 1'b0;
+    asserted = $realtime;
+    offer_at_release();
+    release_with_access(1'b1, 1'b0, asserted);
     if (descriptors_cut != 1)
       stimulus_fault("the clk reset did not cut a descriptor");
     ready_mode = DR_HIGH;
@@ -2272,10 +2560,12 @@ module tda_tb;
         @(posedge ring_clk);
         #7.0;
         control_unsettled = 1'b1;
-        pulse_reset(1'b0, 1'b1);
+        ring_rst_n = 1'b0;
+        asserted = $realtime;
       end
     join
-    ring_idle(16);
+    release_with_access(1'b0, 1'b1, asserted);
+    ring_idle(8);
     wait (evt_valid == 2'b00);
     settle_control();
     ring_read(1, value);
@@ -2287,8 +2577,11 @@ module tda_tb;
     random_events(8);
     wait_cycles(500);
     #4.4;
-    pulse_reset(1'b1, 1'b1);
-    clear_requests();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    asserted = $realtime;
+    offer_at_release();
+    release_with_access(1'b1, 1'b1, asserted);
     wait_counting();
     wait_idle();
 
@@ -2341,6 +2634,31 @@ module tda_tb;
       end
     end
 
+    // A request waits while the clk domain is in reset, and a write while one
+    // waits is held. Three writes reach the held case for either parity of the
+    // request toggle. The counters were cleared by the reset, so every snapshot
+    // taken after it reads 0.
+    step("resets: snapshot writes during a clk reset");
+    wait_idle();
+    rst_n = 1'b0;
+    asserted = $realtime;
+    offer_at_release();
+    for (int i = 0; i < 3; i++)
+      ring_frame(8'h2A, 8'h82, 8'h01, 8'h00, 1'b0);
+    ring_idle(1);
+    release_with_access(1'b1, 1'b0, asserted);
+    snapshot_wait();
+    for (int v = 0; v < 2; v++)
+      for (int i = 0; i < 6; i++) begin
+        ring_read(((v == 0) ? 'h10 : 'h18) + i, value);
+        if (value != 16'h0)
+          fail($sformatf("%s status counter %0d read %0d after snapshots written in a clk reset",
+                         view_name(v), i, value));
+      end
+    wait_counting();
+    wait_idle();
+    snapshot_check();
+
     step("resets: ring frame cut");
     fork
       ring_frame(8'h2A, 8'h81, 8'h07, 8'h00);
@@ -2383,6 +2701,8 @@ module tda_tb;
   task automatic test_ring();
     logic [15:0] value;
     int          open_label;
+    int          busy_before;
+    bit          in_progress;
     bring_up();
 
     step("ring: registers");
@@ -2462,6 +2782,60 @@ module tda_tb;
     wait_idle();
     snapshot_check();
 
+    // The copy and the live counter both hold a discard, so a read that does not
+    // give 0 shows either
+    step("ring: counter read while a snapshot is in progress");
+    queue_event(0, EK_EXPLICIT, 1'b0, 3, 3);
+    wait_idle();
+    snapshot_check();
+    queue_event(0, EK_EXPLICIT, 1'b0, 3, 3);
+    wait_idle();
+    snapshot_then_read(2, value);
+    in_progress = !value[0];
+    snapshot_wait();
+    queue_event(0, EK_EXPLICIT, 1'b0, 3, 3);
+    wait_idle();
+    snapshot_then_read('h11, value);
+    if (!in_progress)
+      stimulus_fault("the snapshot completed before a read that follows its write at once");
+    else if (value != 16'h0)
+      fail($sformatf("FRONT_DISCARD read %0d while a snapshot was in progress", value));
+    snapshot_wait();
+    ring_read('h11, value);
+    if (value != 16'd1)
+      fail($sformatf("FRONT_DISCARD read %0d after the snapshot, expected 1", value));
+
+    // Two writes with no gap, so the counters read after them are the second's
+    step("ring: two snapshot writes in a row");
+    queue_event(0, EK_EXPLICIT, 1'b0, 3, 3);
+    wait_idle();
+    ring_frame(8'h2A, 8'h82, 8'h01, 8'h00, 1'b0);
+    ring_frame(8'h2A, 8'h82, 8'h01, 8'h00);
+    snapshot_wait();
+    ring_read('h11, value);
+    if (value != 16'd0)
+      fail($sformatf("FRONT_DISCARD read %0d after two snapshots in a row, expected 0", value));
+
+    // Lines of one to four pixels without blanking, so that the window reads
+    // a column of the line buffers right after writing it
+    step("ring: short lines without blanking");
+    wait_lines(0, 1);
+    for (int length = 1; length <= 4; length++) begin
+      for (int v = 0; v < 2; v++) begin
+        blank_cycles[v] = 0;
+        line_length[v] = length;
+        line_repeat[v] = 5;
+      end
+      wait_lines(0, 7);
+    end
+    blank_cycles[0] = 32;
+    blank_cycles[1] = 32;
+    wait_lines(0, 2);
+    set_min_count(0);
+    close_all(0);
+    close_all(1);
+    set_min_count(1);
+
     step("ring: rear disabled during its close");
     wait_lines(1, 2);
     ready_mode = DR_LOW;
@@ -2518,12 +2892,66 @@ module tda_tb;
     queue_event(1, EK_AUTO_MERGE, 1'b0, 0, 0);
     wait_idle();
 
+    // Close 9 waits behind the held descriptor of close 8, so label 9 stays
+    // busy after the disable has stopped the front view's counting. Its pixels
+    // must then leave the busy-pixel counter alone.
+    step("ring: busy-label pixels while the view does not count");
+    reserved[0][8] = 1'b1;
+    reserved[0][9] = 1'b1;
+    pattern_auto(0);
+    pattern_fill(0, 100, 300, 8, GM_RAMP, 8'h30, 0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_fill(0, 400, 600, 9, GM_ALT, 8'h50, 8'hB0, PF_INTERIOR | PF_LEFT | PF_ABOVE);
+    pattern_commit(0);
+    wait_lines(0, 2);
+    pattern_auto(0);
+    pattern_commit(0);
+    ready_mode = DR_LOW;
+    queue_event(0, EK_EXPLICIT, 1'b1, 8, 0);
+    queue_event(0, EK_EXPLICIT, 1'b1, 9, 0);
+    wait (requests[0].size() == 0 && !evt_valid[0]);
+    busy_before = pixels_busy[0];
+    ring_write(0, 2);
+    wait_lines(0, 2);
+    pattern_fill(0, 0, 1023, 9, GM_FLAT, 8'h70, 0, PF_STRICT);
+    pattern_commit(0);
+    pattern_auto(0);
+    pattern_commit(0);
+    if (cstate[0] != CS_OFF || !is_pending(0, 9))
+      stimulus_fault("label 9 was not busy in a line of the stopped view");
+    if (pixels_busy[0] != busy_before)
+      fail("busy-label pixels were counted while the view did not count");
+    ready_mode = DR_HIGH;
+    wait_idle();
+    reserved[0][8] = 1'b0;
+    reserved[0][9] = 1'b0;
+    event_gate[0] = 1'b0;
+    ring_write(0, 3);
+    wait_view_on(0);
+    event_gate[0] = 1'b1;
+    wait_counting();
+    snapshot_check();
+
     step("ring: front disabled and enabled");
     ring_write(0, 2);
     for (int i = 0; i < 3; i++)
       queue_event(0, EK_EXPLICIT, 1'b1, i, 0);
     wait_idle();
     event_gate[0] = 1'b0;
+    ring_write(0, 3);
+    wait_view_on(0);
+    event_gate[0] = 1'b1;
+    wait_counting();
+
+    step("ring: front disabled during its bank clear");
+    event_gate[0] = 1'b0;
+    ring_write(0, 2);
+    ring_write(0, 3);
+    for (int i = 0; i < 4000 && cstate[0] != CS_WAIT_CLEAR; i++)
+      @(negedge clk);
+    ring_write(0, 2);
+    if (cstate[0] != CS_WAIT_CLEAR)
+      stimulus_fault($sformatf("the disable did not come during the bank clear (state %0d, clear ended %0d)", cstate[0], clear_end[0]));
+    wait_cycles(800);
     ring_write(0, 3);
     wait_view_on(0);
     event_gate[0] = 1'b1;
@@ -2547,6 +2975,7 @@ module tda_tb;
     ring_rst_n = 1'b1;
     in_clk_reset = 1'b0;
     in_ring_reset = 1'b0;
+    ring_release_edges = 0;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     ready_mode = DR_HIGH;
@@ -2557,6 +2986,7 @@ module tda_tb;
     latency_max = 0;
     descriptors_seen = 0;
     descriptors_cut = 0;
+    contended = 0;
     workload_tracking = 1'b0;
     replies = 0;
     last_reply = '0;
@@ -2575,6 +3005,9 @@ module tda_tb;
       pixel_rate_left[v] = 200;
       pixel_rate_above[v] = 200;
       line_length[v] = COLUMNS;
+      line_repeat[v] = 0;
+      blank_cycles[v] = 32;
+      pixel_gap_percent[v] = 0;
       lines_started[v] = 0;
       pixels_running[v] = 1'b0;
       custom_pending[v] = 1'b0;
