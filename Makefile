@@ -51,7 +51,7 @@ check-floorplan: flow-check
 # -----------------------------------------------------------------------------
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) flow-place

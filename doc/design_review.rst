@@ -19,9 +19,11 @@ without a change of function.
 2. Findings
 ===========
 
-The table below lists every finding with its covering test or run. Coverage
-marked planned is not in place yet. The testbench runs are planned until the
-testbench lands, and the sign-off checks until the first ``make signoff``.
+The table below lists every finding with its covering test or run. Each one
+marked in place has run: the testbench runs pass at commit 94d9427, and the
+sign-off checks named here passed in sign-off run 2 (``runs/signoff_2.rst``).
+The static drop of that run was computed with the grid fed over all its met5
+straps; the run with the feed points at the outline is recorded separately.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -42,7 +44,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
        first. A bank port assertion against using unforwarded same-edge read
        data.
      - Bank pipeline Murphi model, in place (bank_two_sources fails as
-       expected). ``test=hazards`` with hits 1 to 4 cycles apart, planned.
+       expected). ``test=hazards`` with hits 1 to 4 cycles apart, in place.
    * - R2. One descriptor lane misses the sustained event load
      - Eight closes in one view take 8 x 128 + 8 x 146 = 2,192 cycles of a
        2,080-cycle line, and 2,360 with the divider shared.
@@ -50,7 +52,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Built at two lanes. One lane is stated to meet the 240-cycle latency
        only.
      - ``test=workload`` at the worst mix on consecutive lines, figure
-       ``line_event_cycles``, planned. Sign-off ``goals``, planned.
+       ``line_event_cycles``, in place. Sign-off ``goals``, in place.
    * - R3. Truncated reciprocal made LBP fractions one step low
      - N = 1,000 and a bin of 500 give 127 instead of 128. Under the first ECO,
        N = 533 and a bin of 482 round to 231 instead of 232. A model built on
@@ -60,7 +62,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
        normalized reciprocal of at least 25 bits with a one-step correction.
        The reference model computes the exact quotient.
      - Reference model vectors sweeping N and the bin, and every descriptor
-       compared in the testbench, planned.
+       compared in the testbench, in place.
    * - R4. Disabling a view during its close stopped both views
      - The front enable is cleared at word 20 of a front close. The gate stops
        the front banks, the shared descriptor unit waits for bins that never
@@ -69,7 +71,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - A disable takes effect after the view's queue and pipelines have
        drained. The gate is held on during the bank clear, and an enabled view
        counts from its third line start.
-     - ``test=ring`` with a disable during a close, planned.
+     - ``test=ring`` with a disable during a close, in place.
    * - R5. Control handshake depended on write parity after a one-sided reset
      - Two ring writes, then ``rst_n`` alone. The toggles agree, nothing is
        reloaded, and the clk side keeps its defaults while the ring reads back
@@ -78,7 +80,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - The ring repeats the whole control word continuously, and the clk side
        ignores the handshake while it sees the ring reset.
      - ``test=resets``, each reset alone in every cycle of a ring crossing,
-       planned. Sign-off ``crossings``, planned.
+       in place. Sign-off ``crossings``, in place.
    * - R6. Events that named busy labels left labels dirty
      - Merge 3 into 7 is taken, then merge 9 into 3 is discarded, and label 9
        keeps its counts and is reused. Close 5 and then merge 5 into 2 are
@@ -87,7 +89,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Merges that name a busy A or B and closes of a busy label are discarded
        and counted. A merge discarded for a busy A still reads and clears B.
      - Event link Murphi model, in place (event_keep_b fails as expected).
-       ``test=hazards``, planned.
+       ``test=hazards``, in place.
    * - R7. The busy vector is an interface addition with a visibility delay
      - The segmenter's interface has no busy vector, and a pixel sent in the
        cycle of a close's transfer or the next cannot have seen busy rise.
@@ -97,7 +99,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
        is sampled low at least two cycles later, with at most nine busy labels
        a view.
      - Event link Murphi model with reuse on the first allowed cycle, in place.
-       ``test=hazards`` with a pixel that breaks the rule, planned.
+       ``test=hazards`` with a pixel that breaks the rule, in place.
    * - R8. Turning mirrored SRAMs left them unpowered
      - A mirror about the diagonal turns a view's macros by 90 degrees, and
        their vertical met4 ring parts run parallel to the met5 straps, with no
@@ -106,7 +108,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Every macro in R0, MX, MY or R180. The two groups are arranged
        separately.
      - CI floorplan check, item ``orientation``, in place. Grid check of the
-       floorplan step, in place. Sign-off ``macros`` and ``grid``, planned.
+       floorplan step, in place. Sign-off ``macros`` and ``grid``, in place.
    * - R9. A strap pitch set by IR drop left channels without supply
      - A pitch of 100 to 200 um puts a VDD strap in a 60 um channel only about
        60% of the time, so cells there, the update loops among them, are not
@@ -116,14 +118,14 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
        misses get straps by query, and the grid is checked from the floorplan
        on.
      - Grid check of the floorplan step, in place. Sign-off ``grid`` and
-       ``ir``, planned.
+       ``ir``, in place.
    * - R10. The shared divider stretched back-to-back closes
      - The next close's reciprocal waited for the previous close's pair-count
        divisions, and the worst mix took 1,848 cycles instead of 1,680.
      - Minor
      - The divider forms the next reciprocal during the previous bank pass.
        The workload must show at most 1,900 cycles.
-     - ``test=workload``, planned.
+     - ``test=workload``, in place.
    * - R11. Reciprocal of N = 1, and saturated bins
      - 2^24 needs 25 bits, so a 24-bit reciprocal of 1 wraps to 0. An object
        of 100,000 pixels with one LBP code has that bin saturated at 65,535
@@ -131,7 +133,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Minor
      - A normalized reciprocal with a shift. A saturated-bin flag in the
        header.
-     - ``test=hazards`` with N of 0 and 1 and saturated bins, planned.
+     - ``test=hazards`` with N of 0 and 1 and saturated bins, in place.
    * - R12. One view's five macros do not fit the arm
      - A bank and two line buffers need about 1,714 um of width against the
        arm's 1,683 um.
@@ -143,7 +145,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Marker, view, label, N, flags and two pair counts do not fit 64 bits.
      - Minor
      - The pair counts move to the spare bits of the last LBP beat.
-     - Every descriptor compared in the testbench, planned.
+     - Every descriptor compared in the testbench, in place.
    * - R14. Two read-address pins of the bank lie on the write side
      - addr1[7] and addr1[8] stand on the bank macro's bottom edge, away from
        the other read pins.
@@ -151,25 +153,25 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Pin sides are read from the LEF, and the read address is placed and
        timed to three edges.
      - Placed timing report (``make flow-report``), in place. Sign-off
-       ``slack``, planned.
+       ``slack``, in place.
    * - R15. The read data budget after the falling edge is 4.6 ns, not 5.5
      - The plan left out the uncertainty, the derates and the register's setup.
      - Minor
      - No logic ahead of the read data register.
-     - Placed timing report, in place. Sign-off ``slack``, planned.
+     - Placed timing report, in place. Sign-off ``slack``, in place.
    * - R16. The unit table summed to about 32,000 cells, not 31,000
      - The addition in the plan's unit table was wrong.
      - Minor
      - Corrected. The first synthesis gives 31,407 cells by unit.
      - Counting run of the first synthesis (``make synth-count``), done.
-       Sign-off ``size``, planned.
+       Sign-off ``size``, in place.
    * - R17. SRAM outputs may drive only 27.6 fF
      - 150 to 330 um of wire to the window strip is 40 to 80 fF.
      - Minor
      - Every SRAM output is registered or buffered within about 100 um of its
        pin.
      - SRAM pin distances in the placed report, in place. Sign-off
-       ``electrical``, planned.
+       ``electrical``, in place.
    * - R18. The second ECO had no margin for an input register
      - If ready does not count the event in the input register, a ninth event
        arrives.
@@ -177,13 +179,13 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - The registered ready counts that event, and the integration notes give
        the segmenter latency that each revision allows.
      - ``test=stalls`` with a full queue in the base and second ECO benches,
-       planned.
+       in place.
    * - R19. A clk reset during a descriptor cut the packet
      - The classifier cannot tell where the next descriptor starts.
      - Minor
      - The header beat carries a marker, and the interface specification
        states the outcome.
-     - ``test=resets``, planned.
+     - ``test=resets``, in place.
    * - R20. Same-edge read of a word whose other half a pixel had just written
      - A pixel increments the low half of a word, and a merge adds into the
        word three cycles later. The merge's read meets the pixel's masked
@@ -194,7 +196,7 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - Every operation writes and forwards the whole word. The assertion fails
        only when unforwarded same-edge read data is used.
      - Bank pipeline Murphi model, in place (bank_per_half fails as expected).
-       ``test=hazards``, planned.
+       ``test=hazards``, in place.
    * - R21. A view disabled and enabled again mixed old histograms into new
        objects
      - A view is disabled while label 5 holds an open object's counts. While
@@ -204,4 +206,4 @@ testbench lands, and the sign-off checks until the first ``make signoff``.
      - While a view is off its events are taken and discarded. An enable
        clears the view's banks and label counts before counting starts at
        the third line start.
-     - ``test=ring`` with a disable and enable across open labels, planned.
+     - ``test=ring`` with a disable and enable across open labels, in place.
