@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test lint cases model ci place early check-floorplan power-sources signoff-quick signoff clean
+.PHONY: all test lint cases model ci place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/synth.mk
@@ -46,6 +46,13 @@ early: flow-place
 
 check-floorplan: flow-check
 
+# Constraints, macros and supplies of the placed layout, and the check's own test
+check-placed: flow-place
+	openroad -no_init -exit scripts/check_placed.tcl
+
+check-placed-test: flow-place
+	bash scripts/test_check_placed.sh
+
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
@@ -53,10 +60,12 @@ check-floorplan: flow-check
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) synth
-	$(MAKE) eqcheck
 	$(MAKE) flow-place
 	$(MAKE) flow-check
 	$(MAKE) flow-check-test
+	$(MAKE) check-placed
+	$(MAKE) check-placed-test
+	$(MAKE) eqcheck EQ_NETLIST=build/tda/flow/placed.v
 	signoff run $(CONFIG) --early build/tda/flow/placed.def
 	$(MAKE) test
 

@@ -210,6 +210,9 @@ foreach net [lsort -unique $released] {
   }
 }
 
+# The new output gates join the supplies like every other cell
+global_connect
+
 # -----------------------------------------------------------------------------
 # Chain list and summary
 # -----------------------------------------------------------------------------
