@@ -45,7 +45,7 @@ export TDA_CORE_MARGIN   = 10.12 10.88
 export TDA_INTERFACE     = $(TDA_ROOT)/doc/interface.rst
 
 # Outline once the RTL is frozen, die width and height in microns
-export TDA_FROZEN_OUTLINE =
+export TDA_FROZEN_OUTLINE = 2866.72 2866.88
 
 # The outline is sized on the netlist's cells. Placement adds port, fanout
 # and timing buffers, which the tolerance of the placed figure allows for.
