@@ -89,7 +89,8 @@ export PLACE_DENSITY          = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
 
-# Soft blockages over the channel mouths, only once global routing overflows
+# Soft blockages over the channel mouths, only once global routing overflows.
+# It did at the west mouth of the rear banks' channel (sign-off run 1).
 export TDA_CHANNEL_BLOCKAGES  = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TDA_FLOW)/channel_mouths.tcl
 

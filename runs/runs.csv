@@ -4,3 +4,6 @@ grt_2,2026-12-22,5a55c97,global route,0.723,0.000,0.084,2,,,"held back 0.25 0.25
 signoff_1,2026-12-22,5a55c97,sign-off,1.280,0.000,0.085,0,0,488119,"channel mouth blockages; FAIL: scan_en tree slew (809 pins, 0.91 ns at ss), bench test=resets, no record row"
 grt_3,2026-12-22,5a55c97,global route,1.721,0.000,0.084,1,,,"estimates by the kit's max rules, scan_en tree repaired; one track in the rear banks' channel"
 signoff_2,2026-12-22,7139cdd,sign-off,1.761,0.000,0.105,0,0,489647,"held back 0.15 0.20 0.10 0.10; FAIL: mutants 83.3% (testbench), every layout check passes"
+signoff_3,2026-12-23,7139cdd,sign-off,1.676,0.000,0.083,0,0,483171,"chains end on reset flops; FAIL: stale pending row tda:mutants only; scan_out[0] [5] [6] still unknown after reset"
+signoff_4,2026-12-23,7139cdd,sign-off,,,,0,,,"layout of run 3 without the pending row; stopped after one minute"
+signoff_5,2026-12-23,7139cdd,sign-off,1.651,0.000,0.098,0,0,485314,"scan_out behind an AND gate with scan_en; SIGNOFF PASS, 30 checks"
