@@ -16,10 +16,12 @@ sdc  = ["constraints/tda_shift.sdc"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef   = "build/tda/flow/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/tda/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[inserted]]
