@@ -7,3 +7,5 @@ signoff_2,2026-12-22,7139cdd,sign-off,1.761,0.000,0.105,0,0,489647,"held back 0.
 signoff_3,2026-12-23,7139cdd,sign-off,1.676,0.000,0.083,0,0,483171,"chains end on reset flops; FAIL: stale pending row tda:mutants only; scan_out[0] [5] [6] still unknown after reset"
 signoff_4,2026-12-23,7139cdd,sign-off,,,,0,,,"layout of run 3 without the pending row; stopped after one minute"
 signoff_5,2026-12-23,7139cdd,sign-off,1.651,0.000,0.098,0,0,485314,"scan_out behind an AND gate with scan_en; SIGNOFF PASS, 30 checks"
+signoff_6,2026-12-23,01f4531,sign-off,1.651,0.000,0.098,0,0,485314,"as run 5, grid fed at the met5 strap ends (drop 0.44%); SIGNOFF PASS, 30 checks"
+signoff_7,2026-12-23,8365b98,sign-off,1.651,0.000,0.098,0,0,485314,"as run 6, SRAM LEF copies with input gate areas named for the antenna check; SIGNOFF PASS, 30 checks"

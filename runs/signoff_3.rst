@@ -1,12 +1,13 @@
 =====================================================
-Sign-off runs 3 to 5: scan outputs, first pass
+Sign-off runs 3 to 6: scan outputs, first pass
 =====================================================
 
 Runs 3 to 5 followed the reset simulation's finding that some scan outputs
 were unknown after reset on the routed netlist of run 2. The netlist and the
 RTL were those of run 2 (commit 7139cdd, 30,688 cells in the synthesized
 netlist). Only the stitching of the chain ends changed, and the layout was
-rebuilt from placement each time. Run 5 gave ``SIGNOFF PASS``.
+rebuilt from placement each time. Run 5 gave ``SIGNOFF PASS``, and run 6
+repeated it with the grid fed only at the met5 strap ends.
 
 1. Runs
 =======
@@ -19,6 +20,7 @@ Run   Layout                                          Verdict                   
 3     Each chain ends on a flop with a reset or set   FAIL, stale pending row      27
 4     As run 3, without the pending row               Stopped after one minute     1
 5     Each scan_out behind an AND gate with scan_en   PASS, 30 checks passed       24
+6     As run 5, fed at the 85 strap ends of each net  PASS, 30 checks passed       25
 ===== =============================================== ============================ =======
 
 In run 3 the mutant check caught at least 85% of the mutants against the
@@ -113,8 +115,11 @@ Chain  Clock     Flops   Wire (um)
 ====== ========= ======= ==============
 
 The layout had 43,817 placed cells with 485,314 um2 of cell area, no global
-routing overflow, no router violation and no DRC marker. The static drop was
-0.09% at 126 mW.
+routing overflow, no router violation and no DRC marker. The static drop at
+126 mW was 0.09% with the grid fed over all its top straps (run 5) and 0.44%
+(7.9 mV) with the feed points at the strap ends (run 6), against 2%. The
+frozen outline and the supply connection of the scan output gates, which the
+stitching script gained before run 6, left the final DEF unchanged.
 
 3. Not checked
 ==============
