@@ -103,3 +103,9 @@ max    = 180
 figure = "line_event_cycles"   # one line's events: eight merges per view, eight closes
 value  = "bench_line_event_cycles"
 max    = 2080
+
+# Outline fixed at RTL freeze: the L at 44% starting utilization,
+# 2866.72 x 2866.88 um with the northeast notch
+[[goal]]
+figure = "die_area_um2"
+max    = 8218543
