@@ -62,10 +62,10 @@ FLOW_FINAL_INPUTS     = $(FLOW_HASH)/route.hash \
                         $(addprefix $(FLOW_ROOT)/flow/,finish.tcl gds_final.py clock_report.tcl scan_trace.tcl)
 FLOW_PICTURE_INPUTS   = $(FLOW_HASH)/final.hash $(FLOW_ROOT)/flow/pictures.tcl
 
-# The hash also takes the tool's version and the settings given in this file
+# The hash also takes the tool's version
 define flow_hash
 	@mkdir -p $(@D)
-	@{ $(FLOW_LAYPNR) -version; echo '$(FLOW_SETTINGS)'; for input in $(1); do sha256sum < $$input || exit 1; done; } \
+	@{ $(FLOW_LAYPNR) -version; for input in $(1); do sha256sum < $$input || exit 1; done; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
@@ -140,10 +140,6 @@ $(FLOW_REPORTS)/placed_timing.rpt: $(FLOW_HASH)/report.hash
 # Clock tree, routing and GDS
 # -----------------------------------------------------------------------------
 
-# Skew bound of the tree builder in ns, on the tree's own skew and a reserve
-# for routing; the registers on port paths must lie within 250 ps
-FLOW_CLOCK_SKEW = 0.15
-FLOW_SETTINGS   = CTS_ARGS=-max_skew $(FLOW_CLOCK_SKEW)
 FLOW_CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Setup and hold of a saved stage at every corner, in both modes
@@ -153,7 +149,7 @@ FLOW_STAGE_REPORT = for corner in $(FLOW_CORNERS); do \
 	done; cat $(foreach corner,$(FLOW_CORNERS),$(FLOW_REPORTS)/$(1)_$(corner).rpt)
 
 $(FLOW_OUT)/cts.def: $(FLOW_HASH)/cts.hash
-	start=$$($(FLOW_CLOCK)); $(FLOW_ORFS) '$(FLOW_SETTINGS)' do-cts && $(call FLOW_TIME,cts)
+	start=$$($(FLOW_CLOCK)); $(FLOW_ORFS) do-cts && $(call FLOW_TIME,cts)
 	FLOW_STAGE=4_cts FLOW_DEF=$@ $(FLOW_TOOL) $(FLOW_ROOT)/flow/write_def.tcl
 	$(call FLOW_STAGE_REPORT,4_cts)
 

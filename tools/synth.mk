@@ -13,7 +13,7 @@ KIT_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd_
 RTL_FILES   := $(addprefix $(SYNTH_ROOT)/,$(shell python3 -c \
                  "import json; print(' '.join(json.load(open('$(SYNTH_ROOT)/design.json'))['files']))"))
 
-.PHONY: synth synth-count eqcheck sram-libs synth-excerpts
+.PHONY: synth synth-count equivalence sram-libs synth-excerpts
 .FORCE:
 
 # -----------------------------------------------------------------------------
@@ -80,7 +80,7 @@ EQ_DIR     = $(shell mkdir -p $(SYNTH_WORK) && realpath $(SYNTH_WORK))/eqcheck
 EQ_NETLIST ?= $(SYNTH_DIR)/tda.v
 EQ_WALL    ?= 3600
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
