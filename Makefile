@@ -65,7 +65,7 @@ ci:
 	$(MAKE) flow-check-test
 	$(MAKE) check-placed
 	$(MAKE) check-placed-test
-	$(MAKE) eqcheck EQ_NETLIST=build/tda/flow/placed.v
+	$(MAKE) equivalence EQ_NETLIST=build/tda/flow/placed.v
 	signoff run $(CONFIG) --early build/tda/flow/placed.def
 	$(MAKE) test
 

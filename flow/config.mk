@@ -111,6 +111,14 @@ export PRE_DETAIL_PLACE_TCL   = $(TDA_FLOW)/padding.tcl
 
 # The repair after the tree runs in the hook, once the constraints have been
 # read again with propagated clocks
+# Skew bound of the tree builder in ns. Hold between neighbouring registers
+# rests on a fast-corner clock-to-output against skew plus the 0.05 ns hold
+# uncertainty, and 0.15 ns leaves a reserve for the routed clock wires, so
+# hold repair stays at some tens of buffers. The arguments replace the
+# builder's stock ones, so the sinks are not clustered first.
+export TDA_CLOCK_SKEW = 0.15
+export CTS_ARGS       = -max_skew $(TDA_CLOCK_SKEW)
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TDA_FLOW)/padding.tcl
 export POST_CTS_TCL           = $(TDA_FLOW)/cts_repair.tcl

@@ -51,7 +51,7 @@ under the estimate. No function was cut or added to move the total.
 3. Equivalence and constraints
 ==============================
 
-eqcheck proved the flat netlist equal to the RTL in about 18 s (exit 0), and
+The equivalence check proved the flat netlist equal to the RTL in about 18 s (exit 0), and
 failed, as it should, on a copy with one nand2 swapped for a nor2. The early
 sign-off check on the netlist passed lock, sdc (23 items), constrained (19)
 and exceptions (3) in both modes.

@@ -80,7 +80,7 @@ kit under `$PDK_ROOT`, OpenROAD-flow-scripts under `$FLOW_HOME`, and the
 |---|---|
 | `make test` | Builds the testbench and runs every bench run (the project's test command) |
 | `make synth` | Synthesizes the flat netlist into `build/tda/synth/` |
-| `make eqcheck` | Proves the synthesized netlist equal to the RTL |
+| `make equivalence` | Proves the synthesized netlist equal to the RTL |
 | `make flow-place` | Floorplan, macros, pins, grid, scan swap and placement |
 | `make flow-check` | Holds the placed layout to the floorplan targets |
 | `make flow-final` | Clock trees, routing, fill and GDS |
