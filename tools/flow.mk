@@ -73,7 +73,9 @@ endef
 .PHONY: flow-force
 flow-force:
 
-$(FLOW_HASH)/synth.hash: flow-force $(FLOW_SRAM_LEFS)
+# The netlist and the SRAM views come from the synthesis include
+$(FLOW_HASH)/synth.hash: flow-force $(FLOW_SRAM_LEFS) $(FLOW_NETLIST) \
+  $(foreach macro,$(FLOW_SRAMS),$(FLOW_ROOT)/build/tda/lib/$(macro).lib)
 	$(call flow_hash,$(FLOW_SYNTH_INPUTS))
 
 $(FLOW_HASH)/floorplan.hash: flow-force $(FLOW_OUT)/synth.done
