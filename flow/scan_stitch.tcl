@@ -39,6 +39,27 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The clock gate behind a pin, or the clock port where no gate stands between
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [clock_port $iterm]
+}
+
 set flops(clk)      {}
 set flops(ring_clk) {}
 foreach inst [$block getInsts] {
@@ -51,6 +72,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 961 "[$inst getName] is clocked from '$clock', neither clk nor ring_clk"
   }
   lappend flops($clock) $inst
+  lappend branch([clock_branch [$inst findITerm CLK]]) $inst
 }
 
 # -----------------------------------------------------------------------------
@@ -98,8 +120,25 @@ proc curve_sorted {insts order extent} {
 # -----------------------------------------------------------------------------
 
 # Chains 0 to 6 share the clk flops, balanced within one flop; chain 7 holds
-# the ring_clk flops
-set sorted [curve_sorted $flops(clk) $order $extent]
+# the ring_clk flops. The flops of one clock gate follow each other, so that
+# a chain passes between gated and free branches of the tree only a few
+# times. Stitched by place alone, it did so at hundreds of links, whose skew
+# took 60 hold buffers in shift mode.
+set ordered {}
+foreach name [array names branch] {
+  set members_of_branch [curve_sorted $branch($name) $order $extent]
+  if {[clock_port [[lindex $members_of_branch 0] findITerm CLK]] eq "clk"} {
+    lassign [[lindex $members_of_branch 0] getLocation] x y
+    lappend ordered [list [hilbert_index $order [expr {int($x / $extent)}] [expr {int($y / $extent)}]] $members_of_branch]
+  }
+}
+set sorted {}
+foreach pair [lsort -integer -index 0 $ordered] {
+  lappend sorted {*}[lindex $pair 1]
+}
+if {[llength $sorted] != [llength $flops(clk)]} {
+  utl::error FLW 962 "[llength $sorted] of [llength $flops(clk)] clk flops were ordered by branch"
+}
 set total  [llength $sorted]
 set start  0
 for {set chain 0} {$chain < $chains_clk} {incr chain} {
