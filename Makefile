@@ -13,6 +13,7 @@ THREADS ?= 8
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/handoff.mk
 include scripts/checks.mk
 
 # -----------------------------------------------------------------------------

@@ -6,27 +6,113 @@ Texture descriptor accumulator: integration notes
 ========================
 
 The texture descriptor accumulator (``tda``) is one hardened block with an
-L-shaped outline. The segmenter sits in its northeast notch and drives the
-pixel and event ports on the two notch edges. The classifier, across the die,
-takes the descriptor link on the south edge, and the register ring, the
-clocks, the resets and scan enter on the west edge. The ports and registers
-are specified in the interface specification (Texture descriptor accumulator:
-interface), and the design in the specification (Texture descriptor
-accumulator: specification).
+L-shaped outline of 2866.72 x 2866.88 um. The segmenter sits in its
+northeast notch of 1146.78 x 1147.84 um and drives the pixel and event ports
+on the two notch edges. The classifier, across the die, takes the descriptor
+link on the south edge, and the register ring, the clocks, the resets and
+scan enter on the west edge. The ports and registers are specified in the
+interface specification (Texture descriptor accumulator: interface), and the
+design in the specification (Texture descriptor accumulator: specification).
 
 The items below need the agreement of another team.
 
 =============================================== =================== ====================================
 Item                                            Team                Section
 =============================================== =================== ====================================
-Busy vector on the event link                   Segmenter           2
-Ready at six held events (second ECO)           Segmenter           3
-LBP fractions rounded to nearest (first ECO)    Classifier          6
-Supply drop of the chip's grid at the feed      Chip                5
-points
+Busy vector on the event link                   Segmenter           5
+Ready at six held events (second ECO)           Segmenter           9
+LBP fractions rounded to nearest (first ECO)    Classifier          9
+Drop of the chip's grid up to the feed points   Chip                6
+Reset bounds in the chip's constraints          Chip                4
 =============================================== =================== ====================================
 
-2. Busy vector
+2. Pins
+=======
+
+Pins stand on four edges, in the order that the interface specification,
+section 7, tables. The hand-off's pin table (``tda_pins.csv``) gives the
+place and layer of every pin of a revision, read from its routed layout. The
+edges hold the pins below.
+
+=========================== ================================== ========= ======
+Edge                        Ports                              Layer     Pins
+=========================== ================================== ========= ======
+Notch edge facing west      Front view pixels and events       met3      44
+Notch edge facing south     Rear view pixels and events        met2      44
+South edge                  Descriptor link                    met2      67
+West edge                   Ring, clocks, resets, scan         met3      40
+=========================== ================================== ========= ======
+
+The notch edges are listed from the notch's inner corner at (1719.94,
+1719.04) um outward, the south edge from west to east and the west edge from
+south to north. Every port is registered inside the block. The timing
+assumes every input driven by a ``sky130_fd_sc_hd__buf_4`` and every output
+loaded with 10 fF (20 fF on the descriptor link). The block routes signals
+on met1 to met4 and its grid on met4 and met5, so the chip routes nothing
+over the L (section 8.1).
+
+3. Clocks
+=========
+
+The clocks at the boundary are listed below. No port uses a divided clock.
+
+=========== =============== =============== =========================================================
+Port        func            shift           Notes
+=========== =============== =============== =========================================================
+clk         80 MHz          20 MHz          The segmenter's and the classifier's clock, twice the
+                                            cameras' 40 MHz pixel clock
+ring_clk    20 MHz          20 MHz          Asynchronous to clk, the ring's daisy chain only
+=========== =============== =============== =========================================================
+
+The insertion delays from each clock port to the block's register clock pins
+are given below, rising edge, in ns, from the clock report of the routed
+layout of commit d4fbbee (``make flow-final``, ``reports/clock.rpt``). Each
+corner is timed with its own extraction rules and the 5% derates, late for
+the mean and the latest, early for the earliest.
+
+=============== ========== ======== ========= ================== ==============
+Corner          clk        clk      clk       clk at SRAM pins   ring_clk
+                earliest   mean     latest    latest             mean
+=============== ========== ======== ========= ================== ==============
+ss_100C_1v60    2.757      3.089    3.160     3.203              1.318
+tt_025C_1v80    1.529      1.735    1.786     1.814              0.734
+ff_n40C_1v95    1.018      1.180    1.220     1.240              0.500
+=============== ========== ======== ========= ================== ==============
+
+The port budgets are measured from the mean clock arrival at the block's
+registers. The segmenter's ports have 5.0 ns outside the block in each
+direction, the descriptor link 6.8 ns and the ring 20 ns. The chip's clock
+tree must deliver clk to the segmenter's and the classifier's registers within
+those budgets of the mean arrival above, at every corner.
+
+In the shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
+at 50 ns from their ports. Chains 0 to 6 shift on clk and chain 7 on
+ring_clk.
+
+4. Resets
+=========
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
+are active low, may be asserted asynchronously and at any time, and are
+released inside the block through two-stage synchronizers, which
+``test_mode`` bypasses. Either may be asserted alone. Each must be held for
+at least eight ring_clk periods (400 ns), alone or together, with both clocks
+running (interface specification, section 6.3).
+
+During ``rst_n`` the event links are not ready, no label is busy and
+``desc_valid`` is low. After its release the banks are cleared for 512
+cycles (6.4 us) with ``evt_ready`` low. A descriptor cut by ``rst_n`` ends
+without ``desc_last``, and the classifier finds the next one by its header
+marker (0xD5). During ``ring_rst_n``, ``ring_out_valid`` is low, and the ring
+takes bytes from the third ring_clk edge after the release.
+
+The block's constraints bound each reset port by one clk period (12.5 ns)
+from the port to the synchronizers, without clock latency, in place of a port
+budget. The timing model cannot express that bound and gives the release as
+a setup arc against the reset's clock instead, so the chip's constraints must carry the
+same bound on the paths that drive both reset ports.
+
+5. Busy vector
 ==============
 
 Each view's event link carries an output the segmenter's interface does not
@@ -48,19 +134,168 @@ The rule was checked by the event link model at its tightest reading, with a
 segmenter that acts on busy in the cycle it samples it and reuses a label in
 the first cycle that the rule allows (the specification, section 13).
 
-3. Event link latency
-=====================
+6. Supply, feed points and static drop
+======================================
 
-The two revisions allow the segmenter different latencies from ``evt_ready``
-to its decision to offer an event. In both, ``evt_ready`` is registered and
-counts the event transferred in the same cycle, and the queue holds eight
-events besides the one running.
+The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
+vccd1 and vssd1. Its grid ends in horizontal met5 straps of 1.6 um at a pitch
+of 68.0 um, which cover the whole L and are the supply pins of the abstract.
+The chip's grid must join the block at both ends of every met5 strap, at the
+places below. Nothing of the grid enters the notch.
+
+=========================== ============================================================
+Edge                        Feed points
+=========================== ============================================================
+West edge                   Every met5 strap
+East edge                   The straps of the lower band, below the notch
+Notch edge facing west      The straps of the arm
+=========================== ============================================================
+
+The specification allows a static drop of 2% per rail, 36 mV at 1.80 V, with
+each SRAM taken as 5 mW. That limit holds from the chip's supply to every
+cell, so the chip's grid up to the feed points and the block's grid share it,
+since their drops add. Sign-off run 7 measured the block's share as 0.44%
+(7.9 mV) at 126 mW, fed only at the strap ends above (``signoff/tda_power.toml``,
+generated from the routed layout by ``scripts/power_sources.py``). The
+chip's grid may therefore drop at most 1.56% (28.1 mV) on each rail up to
+the feed points at that load. The layout of commit d4fbbee has the same feed
+points as run 7, and its drop has not been measured by a sign-off run of its
+own.
+
+7. Metal fill and density
+=========================
+
+The block fills its own metal. The flow fills met1 to met5 after routing, with
+the platform's fill rules, over the lower band and the arm (``flow/finish.tcl``),
+and the GDS carries the fill on each metal's fill datatype (28). The notch is
+left without fill. The chip fills around the block and in the notch.
+
+Density rules were not run at block level. The chip's density check, which
+reads the block's GDS with its fill, covers them.
+
+8. Hand-off views
+=================
+
+``make handoff`` builds the views of the base revision into
+``build/handoff/base``, and ``make handoff REV=tda_eco2`` those of the second
+ECO into ``build/handoff/tda_eco2``. Both start from the revision's final DEF
+and GDS, which make brings up to date first. ``make handoff-check`` compares the slow model with the routed block
+(section 8.2). The views are generated and are never committed. The files
+are the following.
+
+=========================== =================================================================
+File                        Content
+=========================== =================================================================
+``tda.gds``                 The block's layout, SRAMs and metal fill included
+``tda.lef``                 Abstract with the L as OVERLAP shapes, signal pins on met2 and
+                            met3, VDD and VSS on the met5 straps, obstructions on li1 to met5
+``tda_CORNER.lib``          Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``tda.v``, ``tda_pg.v``     Final netlist with scan chains stitched, without and with supply
+                            pins, physical cells left out
+``tda_CORNER.spef``         Parasitics of the final layout at each corner
+``tda_func.sdc``,           Constraints of the func and shift modes
+``tda_shift.sdc``
+``tda_pins.csv``            Pin order by edge with places and layers
+``manifest.txt``            Hashes and sizes of the inputs and views, and the checkout
+=========================== =================================================================
+
+The run records are in ``runs/`` of the checkout that the manifest names.
+
+8.1 Abstract
+------------
+
+The abstract's size is the die, and its OVERLAP shapes, the lower band and
+the arm, give the L. A technology LEF without an OVERLAP layer reads the
+abstract with a warning and leaves those shapes out, so the shapes stand last
+among the obstructions. Every routing layer of the block (li1 to met5) is
+obstructed over the whole L, less one spacing round each pin on that layer.
+The met5 straps end at the core, 10.12 um inside the west and east die edges
+and 1.6 um inside the notch edge, and the gap from each strap end to the
+outline is left open for the chip's grid. The notch is
+free of obstructions on every layer, and the script that writes
+the abstract stops if any cell, strap or fill shape reaches into it.
+
+8.2 Timing models
+-----------------
+
+Each corner's model is written in a session of its own with that corner's
+parasitics, from the functional SDC without its input drivers, because a
+driver at the clock port would be counted into every arc. The models hold the
+functional mode only, so ``scan_out`` has no arcs. The arcs through the SRAMs
+rest on the kit's typical SRAM view with a 10% derate at every corner, and
+every model says so in its library comment. Those arcs are estimates.
+
+The setup and hold arcs of the inputs include the block's 5% derates and no
+clock uncertainty. The clock-to-output arcs include no derate, so the chip's
+own 5% cell derate applies to them as to any cell. Each output's tables are
+indexed by the total load, which includes the pin's own capacitance (the
+block's output wire).
+
+The check times the routed block at the slow corner with the same SDC and
+parasitics and compares every input's setup and hold constraint, at both data
+edges, and every output's early and late clock-to-output delay, at both edges,
+with the model read as a timer reads it. The tolerance is 50 ps, the
+specification's hold uncertainty, so that an error of the model stays
+within the hold margin that every boundary keeps. The
+check fails when a port is missing on either side or timed on one side only.
+Its own test moves the setup arc of ``desc_ready`` by 0.2 ns in a copy of the
+model and requires the check to fail on that arc alone.
+
+On the layout of commit d4fbbee the check compared 724 values at 181 ports,
+with a worst difference of 4.7 ps (an early fall at ``front_evt_busy[13]``),
+and passed. The reset ports are not compared (section 4). At the fast and
+typical corners the same comparison gave 1.7 ps and 2.9 ps.
+
+8.3 Parasitics
+--------------
+
+By default the parasitics are the router's own extraction with the kit's
+rules of each corner (max, nom, min). ``HANDOFF_SIGNOFF`` names a sign-off
+run's folder instead, whose parasitics are then used when that run's report
+names the same final DEF. On the layout of sign-off run 7 the functional mode
+read as follows with each set of parasitics.
+
+=================== ======================== ======================== =========================
+Corner and check    Sign-off's parasitics    Router's extraction      Difference
+=================== ======================== ======================== =========================
+ss setup slack      1.651 ns                 1.500 ns                 -151 ps
+ss hold slack       0.415 ns                 0.442 ns                 +27 ps
+ff setup slack      4.227 ns                 4.224 ns                 -3 ps
+ff hold slack       0.098 ns                 0.111 ns                 +13 ps
+=================== ======================== ======================== =========================
+
+The router's extraction is thus 13 ps optimistic on hold at the fast corner.
+Views built for the chip's sign-off should use sign-off's parasitics of the
+same layout.
+
+9. Revisions
+============
+
+Three revisions are built from the same frozen outline, SRAM placement, clock
+tree and grid. The chip carries one. Views are handed over for the base
+revision and for ``tda_eco2``, which holds both ECOs. Neither ECO adds,
+removes or moves a port, a pin or a supply strap.
+
+=========== ======================================================= ==========================
+Revision    Change at the ports                                     Awaits
+=========== ======================================================= ==========================
+Base        None                                                    Signed off (run 7)
+tda_eco1    The LBP fraction values on ``desc_data`` round to       The classifier retrained
+            nearest, saturating at 255, instead of truncating       for it
+tda_eco2    As tda_eco1, and ``evt_ready`` falls at six held        The segmenter team's
+            events instead of eight                                 approval
+=========== ======================================================= ==========================
+
+In both revisions ``evt_ready`` is registered and counts the event
+transferred in the same cycle, and the queue holds eight events besides the
+one running. They allow the segmenter different latencies from ``evt_ready``
+to its decision to offer an event.
 
 =========== ============================ ================================================ =================
 Revision    ``evt_ready`` falls at       An event is taken in a cycle with                Latency allowed
 =========== ============================ ================================================ =================
 Base        8 held events                ``evt_valid`` and ``evt_ready`` high             0 cycles
-Second ECO  6 held events                ``evt_valid`` high and fewer than 8 held         2 cycles
+tda_eco2    6 held events                ``evt_valid`` high and fewer than 8 held         2 cycles
 =========== ============================ ================================================ =================
 
 In the base revision the segmenter must sample ``evt_ready`` in the cycle of
@@ -72,112 +307,8 @@ outputs. ``evt_ready`` then falls in the cycle after the sixth event is held.
 A segmenter that sees it low in cycle c and stops offering from cycle c + 2
 has its events of cycles c and c + 1 taken, as the seventh and eighth, and
 none is lost. A segmenter that keeps offering beyond that sees its events not
-taken once eight are held. This revision awaits the segmenter team's approval.
+taken once eight are held.
 
 While a view is disabled, its ``evt_ready`` is high and its events are taken
 and discarded. During a clk domain reset and the bank clear that follows it,
 ``evt_ready`` is low.
-
-4. Clocks and resets
-====================
-
-The clocks at the boundary are listed below. No port uses a divided clock.
-
-=========== =============== =============== =========================================================
-Port        func            shift           Notes
-=========== =============== =============== =========================================================
-clk         80 MHz          20 MHz          The segmenter's and the classifier's clock, twice the
-                                            cameras' 40 MHz pixel clock
-ring_clk    20 MHz          20 MHz          Asynchronous to clk, the ring's daisy chain only
-=========== =============== =============== =========================================================
-
-The port budgets are measured from the mean clock arrival at the block's
-registers, which the timing model gives as the insertion delay at ``clk``. The
-segmenter's ports have 5.0 ns outside the block in each direction, the
-descriptor link 6.8 ns and the ring 20 ns. The chip's clock tree must deliver
-clk to the segmenter's and the classifier's registers within those budgets of
-that arrival.
-
-``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
-are active low, may be asserted asynchronously and at any time, and are
-released inside the block through two-stage synchronizers, which
-``test_mode`` bypasses. Either may be asserted alone. Each must be held for at
-least 400 ns, with both clocks running. During ``rst_n`` the event links are
-not ready, no label is busy and ``desc_valid`` is low. After its release the
-banks are cleared for 512 cycles (6.4 us) with ``evt_ready`` low. A
-descriptor cut by ``rst_n`` ends without ``desc_last``, and the classifier
-finds the next one by its header marker (0xD5). During ``ring_rst_n``,
-``ring_out_valid`` is low.
-
-In the shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
-at 50 ns from their ports. Chains 0 to 6 shift on clk and chain 7 on
-ring_clk.
-
-5. Supply and feed points
-=========================
-
-The block has one supply pair, VDD and VSS, which also feeds the SRAMs'
-vccd1 and vssd1. Its grid ends in horizontal met5 straps of 1.6 um, which
-cover the whole L. The chip's grid must join the block at both ends of every
-met5 strap where the strap meets the outline, at the places below.
-
-=========================== ============================================================
-Edge                        Feed points
-=========================== ============================================================
-West edge                   Every met5 strap
-East edge                   The straps of the lower band, below the notch
-Notch edge facing west      The straps of the arm
-=========================== ============================================================
-
-The straps lie at a pitch of 68.0 um on the first floorplan. Their final
-places are the supply pins of each revision's LEF. Nothing of the grid enters
-the notch.
-
-The specification allows a static drop of 2% per rail, 36 mV at 1.80 V,
-counted from the feed points. The drop of the chip's grid up to the feed
-points adds to it, so the chip team sets that share within the chip's own
-budget. The block takes no part of it.
-
-6. Pins
-=======
-
-Pins stand on four edges, in the order that the interface specification,
-section 7, tables. The pixel and event ports of the front view stand on the
-notch edge facing west and those of the rear view on the notch edge facing
-south, each in the segmenter's order from the notch's inner corner outward.
-The descriptor link stands on the south edge and the ring, clocks, resets and
-scan on the west edge. Pins use met3 on vertical edges and met2 on horizontal
-edges.
-
-Every port is registered inside the block. The timing assumes every input
-driven by a ``sky130_fd_sc_hd__buf_4`` and every output loaded with 10 fF
-(20 fF on the descriptor link).
-
-7. Hand-off
-===========
-
-Three revisions are built. The base revision is signed off first. The first
-ECO (``tda_eco1``) rounds the LBP fractions to nearest, saturating at 255,
-and awaits the classifier retrained for it. The second ECO (``tda_eco2``)
-adds the ready limit of section 3 to the first. The chip carries one
-revision.
-
-The views below are handed over for the base revision and for ``tda_eco2``.
-
-=========================== =================================================================
-View                        Content
-=========================== =================================================================
-GDS                         The block's layout, SRAMs included
-LEF                         Abstract with the L as its outline, pins and obstructions
-Liberty                     Timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist                     Final netlist, with scan chains stitched
-SPEF                        Parasitics of the final layout
-SDC                         Constraints of the func and shift modes
-Pin order                   The interface specification, section 7
-Run records                 The runs that decided the layout, and the sign-off result
-=========================== =================================================================
-
-The kit gives only a typical timing view of the SRAMs, so every timing figure
-that passes through them, the Liberty views included, is an estimate. A
-revision that is not signed off is handed over from its best routed database,
-and its README says so.
