@@ -9,3 +9,4 @@ signoff_4,2026-12-23,7139cdd,sign-off,,,,0,,,"layout of run 3 without the pendin
 signoff_5,2026-12-23,7139cdd,sign-off,1.651,0.000,0.098,0,0,485314,"scan_out behind an AND gate with scan_en; SIGNOFF PASS, 30 checks"
 signoff_6,2026-12-23,01f4531,sign-off,1.651,0.000,0.098,0,0,485314,"as run 5, grid fed at the met5 strap ends (drop 0.44%); SIGNOFF PASS, 30 checks"
 signoff_7,2026-12-23,8365b98,sign-off,1.651,0.000,0.098,0,0,485314,"as run 6, SRAM LEF copies with input gate areas named for the antenna check; SIGNOFF PASS, 30 checks"
+rebuild_1,2026-12-23,cd33fad,sign-off,1.651,0.000,0.098,0,0,485314,"make signoff from a clean clone in 1950 s; final DEF identical to run 7; FAIL: coverage compile killed for memory"
