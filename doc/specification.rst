@@ -80,13 +80,34 @@ Total                                                                      32,30
 =============== ========= ================================================ ====== =========
 
 The counting run has 7,245 registers. The flat synthesis that the floorplan
-uses (``make synth``, same input hash) has 30,440 cells and 7,233 registers.
-Clock tree, repair and hold buffers are expected to add about 10%, which gives
-about 33,500 placed cells, 1.5% below the specification's estimate (an
-estimate until the first routed run). The largest departures from the plan
-are the label counts and the descriptor unit, which came out larger, and the
-lanes, which came out smaller. The design is not changed to meet the
-estimate.
+uses (``make synth``, same input hash) has 30,440 cells and 7,233 registers,
+and the frozen RTL (commit 495a295) synthesizes to 30,688 cells.
+The specification's estimate of about 34,000 placed cells assumed that the
+clock tree, repair and hold buffers add about 10% to the synthesized netlist.
+The routed base of sign-off run 8 has 44,774 cells, 46% more than the 30,688
+of synthesis. The table below gives the added cells by the step that added
+them (``scripts/added_cells.py``, run record on the layout's cells).
+
+=============================================== ====== =====================================
+Step                                            Cells  Cause
+=============================================== ====== =====================================
+Buffers kept by the timing-driven placement     8,254  0.5 ns slew limit on long wires of a
+                                                       sparse 8.2 mm2 die, and gain buffers
+Setup repair after the tree, logic rebuilt      4,812  replaces 3,385 synthesized cells
+Setup repair buffers                            1,478  paths through the channels
+Scan enable tree                                972    7,233 scan flops, 0.5 ns slew limit
+Clock trees                                     823    7,169 clk sinks, 84 ring_clk sinks
+Slew, load and fanout repair after placement    793
+Port buffers, antenna diodes and buffers        244
+Hold buffers, tie cells, scan output gates      95
+=============================================== ====== =====================================
+
+The buffers follow from the outline, which the specification fixes at 44%
+starting utilization of a large L, and from the slew limit at the slow
+corner, not from a defect. A placement that keeps none of its own buffers
+ends with 1,693 fewer cells after the tree but 0.66 ns less setup slack, since
+repair then adds them later (run record on the layout's cells). The design is
+not changed to meet the estimate.
 
 The lane count ``LANES`` (package ``tda_pkg``) may be 1 or 2 by the
 specification. The block is built at 2, because one lane misses the sustained
@@ -328,6 +349,37 @@ SRAM clock pins, balanced to the registers. Clock gates
 descriptor unit between closes and a disabled view's window and bank
 pipelines. A view's gate is held on during the bank clear.
 
+The ``clk`` tree is rooted at the clock pin on the west edge, where one
+``clkbuf_16`` drives the trunk. The trunk fans out to the ungated leaves and to
+the three clock gates (``u_front_gate``, ``u_rear_gate``,
+``u_descriptor_gate``), each of which has a subtree of its own. The 20 SRAM
+clock pins (both ports of the ten macros) hang on the same tree as the
+registers, so that read data and the registers that take it share one
+insertion delay. The tree builder works to a skew bound of 0.15 ns (flow
+settings), and the registers on port paths must lie within the 0.25 ns that
+the port budgets leave. ``ring_clk`` has its own small tree from the west
+edge to the 84 ring registers.
+
+The table below gives the routed tree's insertion delay (earliest and latest
+sink) and skew at each corner, from the routed base of sign-off run 8, with
+extracted wires (``make flow-final``, clock report).
+
+=============== =========================== ======== ============================= ========
+Corner          clk insertion, registers    clk skew clk insertion, SRAM pins      ring_clk
+                and SRAMs (ns)              (ns)     (ns)                          skew (ns)
+=============== =========================== ======== ============================= ========
+ss, 1.60 V,     2.743 to 3.203              0.172    2.743 to 3.203                0.027
+100 C
+tt, 1.80 V,     1.529 to 1.814              0.124    1.530 to 1.814                0.022
+25 C
+ff, 1.95 V,     1.018 to 1.240              0.116    1.045 to 1.240                0.022
+-40 C
+=============== =========================== ======== ============================= ========
+
+The skew among the registers alone is 0.113, 0.097 and 0.096 ns at the three
+corners, within the tree builder's bound. The SRAM clock pins widen it by
+up to 0.06 ns at the slow corner.
+
 Every crossing between the clocks uses a listed scheme. The reset state of the
 ring and the control and snapshot request toggles enter the clk domain through
 two-stage synchronizers, the acknowledge toggles return the same way, and the
@@ -529,32 +581,35 @@ grid joins the block there.
 ----------------
 
 The specification allows 2% per rail, 36 mV at 1.80 V, with each SRAM taken as
-5 mW. The cells' power comes from the workload run's activity, which has not
-been run yet, so it is taken here as equal to the macros' 50 mW. The block
-then draws 100 mW, 55.6 mA at 1.80 V.
+5 mW. Sign-off run 8 measured the routed base with the workload run's
+activity at the typical corner. The block draws 125.9 mW (70.0 mA at 1.80 V),
+of which the cells take 37.2 mW, the clock tree 12.4 mW of that, and the ten
+SRAMs 88.7 mW (the 5 mW each that the specification sets, with their Liberty
+power on top). The static drop, with every met5 strap end held at the supply,
+is below.
 
-With the load spread evenly and each met5 strap fed at both ends, the largest
-drop on met5 is I rho p / (8 w) for a square die, with rho = 0.0285 ohm per
-square, a pitch p of 68 um and a width w of 1.6 um, which gives 8.4 mV. A
-macro in the middle of the die, its 2.8 mA shared by the six straps of each
-net that cross it, causes about 5.9 mV on those straps, and adding this to the
-even spread, which counts the macro twice, gives 14.3 mV at most. Drops on
-met4 and met1 stay below 0.1 mV at the average density, because their
-segments are short.
-The block's 36 mV is shared between the grid's levels as below. These are
-estimates, and sign-off's ``ir`` check on the routed layout gives the figure.
+=========== ======================= ============================================
+Rail        Worst drop              Where
+=========== ======================= ============================================
+VDD         7.49 mV (0.42%)         ``u_rear_bank_p90`` SRAM, (1135.05, 241.03) um
+VSS         7.85 mV (0.44%)         the same SRAM
+=========== ======================= ============================================
 
-=============================== =============== ====================
-Level                           Share           Estimate
-=============================== =============== ====================
-met5 straps                     20 mV           8.4 to 14.3 mV
-met4 straps and via stacks      8 mV            below 0.1 mV
-met1 rails                      8 mV            below 0.1 mV
-=============================== =============== ====================
+Before the layout, the drop was estimated as below for a load of 100 mW spread
+evenly. With each met5 strap fed at both ends, the largest drop on met5 is
+I rho p / (8 w) for a square die, with rho = 0.0285 ohm per square, a pitch p
+of 68 um and a width w of 1.6 um, which gives 8.4 mV. A macro in the middle of
+the die, its 2.8 mA shared by the six straps of each net that cross it,
+causes about 5.9 mV on those straps, and adding this to the even spread, which
+counts the macro twice, gives 14.3 mV at most. Drops on met4 and met1 stay
+below 0.1 mV at the average density, because their segments are short. The
+measured 7.85 mV lies within these estimates, and the worst point sits on the
+south SRAM row, midway between the west and east feed points.
 
-The block's 2% is counted from its feed points. The chip's grid up to the
-feed points is a level of its own, whose drop adds to the block's, and its
-share is set by the chip team (the integration notes).
+The 2% is shared between the chip's grid up to the feed points and the
+block's own grid, since their drops add. The block takes 0.44% of it at the
+measured load, which leaves 1.56% (28.1 mV) to the chip's grid. The
+integration notes give the chip team this share.
 
 12. Timing budgets
 ==================

@@ -10,3 +10,5 @@ signoff_5,2026-12-23,7139cdd,sign-off,1.651,0.000,0.098,0,0,485314,"scan_out beh
 signoff_6,2026-12-23,01f4531,sign-off,1.651,0.000,0.098,0,0,485314,"as run 5, grid fed at the met5 strap ends (drop 0.44%); SIGNOFF PASS, 30 checks"
 signoff_7,2026-12-23,8365b98,sign-off,1.651,0.000,0.098,0,0,485314,"as run 6, SRAM LEF copies with input gate areas named for the antenna check; SIGNOFF PASS, 30 checks"
 rebuild_1,2026-12-23,cd33fad,sign-off,1.651,0.000,0.098,0,0,485314,"make signoff from a clean clone in 1950 s; final DEF identical to run 7; FAIL: coverage compile killed for memory"
+place_keep0,2026-12-23,3a16991,clock tree,0.923,0.000,0.050,,,,"placement keeps none of its buffers (GPL_KEEP_OVERFLOW = 0): 41,841 cells after the tree against 43,534, setup 0.66 ns worse; not taken"
+route_stitch,2026-12-23,d4fbbee,detailed route,1.882,0.000,0.092,0,,488704,"chains stitched by clock branch: shift-mode hold buffers 61 to 1; final DEF identical in two builds"

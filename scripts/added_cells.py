@@ -140,6 +140,7 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF, to tell the placer's buffers from later ones")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--power", help="instance power table of the sign-off")
+    parser.add_argument("--total-mw", type=float, help="the block's power, if more than the table's sum")
     parser.add_argument("--synth-cells", type=int, required=True)
     args = parser.parse_args()
 
@@ -189,6 +190,8 @@ def main():
         return 1
 
     total_power = sum(power.values()) if power else 0.0
+    if args.total_mw:
+        total_power = args.total_mw / 1000.0
     total = sum(count.values())
     print("%-48s %7s %12s %8s" % ("Class", "Cells", "Area um2", "Power %"))
     for kind, number in sorted(count.items(), key=lambda item: -item[1]):
