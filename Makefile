@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test lint cases model ci place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
+.PHONY: all test saturation lint cases model ci place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/synth.mk
@@ -23,6 +23,10 @@ include scripts/checks.mk
 # Project test command: every bench run in the RTL simulation
 test:
 	$(PYTHON) scripts/run_bench.py
+
+# Count saturation over 1,030 lines, too long for the bench's time budget
+saturation:
+	$(PYTHON) scripts/run_bench.py +test=saturation
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tda \
@@ -80,6 +84,7 @@ power-sources: flow-final
 signoff: flow-final power-sources
 	signoff run $(CONFIG)
 	$(MAKE) checks
+	$(MAKE) saturation
 
 signoff-quick:
 	signoff run $(CONFIG) --only slack,electrical

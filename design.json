@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=stalls", "+test=stalls +seed=2",
                  "+test=hazards +part=1", "+test=hazards +part=2", "+test=hazards +part=3",
-                 "+test=resets", "+test=ring"]
+                 "+test=resets", "+test=ring", "+test=queue_fill"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tda_model.py",

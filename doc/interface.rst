@@ -452,11 +452,18 @@ the view was disabled are therefore empty when it restarts.
 
 ``rst_n`` alone returns the clk domain to its reset state while the ring
 keeps running. During the reset ``evt_ready``, ``evt_busy`` and
-``desc_valid`` are 0. After its release (two clk edges in the synchronizer)
-every bank word is cleared, which takes 512 cycles with ``evt_ready`` low,
-and the view control takes the ring's values within 200 ns. Each
-view then counts from its third ``pix_sol``. Label counts, queues and status
+``desc_valid`` are 0. After its release every bank word is cleared, which
+takes 512 cycles, and the view control takes the ring's values within 200 ns.
+Each view then counts from its third ``pix_sol``. Label counts, queues and status
 counters are cleared, and the descriptor sequence number restarts at 0.
+
+The first rising edge of ``clk`` that samples ``rst_n`` high is edge 1 of the
+release. ``evt_ready`` of both views is low at edges 1 to 517 and high at
+edge 518, so the first event is transferred at edge 518 at the earliest. The
+count includes the two edges of the reset synchronizer and the 512-cycle bank
+clear, and holds for ``rst_n`` alone and for both resets together. A release
+that meets a clk edge may be taken at that edge or the next, as for any
+asynchronous input.
 
 6.2 ring_clk domain
 -------------------
@@ -478,7 +485,8 @@ snapshot follows a reset of either domain.
 Both resets must be held for at least eight ring_clk periods (400 ns), alone
 or together, with both clocks running. An access may follow in the first
 cycle after the release. On the event links it is refused by ``evt_ready``
-until the bank clear has ended, pixels are not counted before the third
+up to edge 517 of the release of ``rst_n`` (section 6.1), pixels are not
+counted before the third
 line start after the clear, and ring bytes are taken from the third ring_clk
 edge after the release (section 6.2).
 

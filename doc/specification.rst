@@ -848,3 +848,191 @@ views, the ring, the status counters and the second ECO's ready limit. The
 RTL forms its forwarding matches one cycle ahead of the update stage, while
 the bank model compares in the update stage. These are covered by the
 testbench runs alone.
+
+14. Verification
+================
+
+14.1 Testbench
+--------------
+
+The self-checking testbench (``tb/tda_tb.sv``) drives the ports as the
+segmenter, the classifier and the ring do, and checks every port against a
+scoreboard written from the interface specification. The reference model
+(``model/tda_model.py``) gives the arithmetic vectors, a scenario through the
+counting and event rules, and the expected descriptor of the saturation run.
+``make cases`` writes them to ``tests/cases``. Sign-off runs the listed runs in
+Verilator, at most twelve and under 40 s together. The runs are listed below,
+with their times in ``make test`` on the RTL frozen at commit 495a295.
+
+=========================== ============================================================ ================================ ========
+Run                         Content                                                      Figure                           Time (s)
+=========================== ============================================================ ================================ ========
+``test=workload``           Both views at full rate, eight merges in each view and       ``line_event_cycles``            0.56
+                            eight closes a line, mixed and all in one view
+``test=latency``            Closes with nothing ahead                                    ``close_latency_cycles``,        0.32
+                                                                                         ``lanes``
+``test=stalls``, two seeds  Random ``desc_ready`` and event timing, a full queue,                                         0.44, 0.74
+                            closes of both views at once, a stall at every beat
+``test=hazards``, part 1    Hits on one word 1 to 4 cycles apart, busy labels, small                                      1.38
+                            counts, events that name busy labels
+``test=hazards``, part 2    Bins above 65,535, a count above 65,535 merged through                                        2.14
+                            every label
+``test=hazards``, part 3    The models' counterexamples, reuse on the first allowed                                       1.22
+                            cycle
+``test=resets``             Each reset alone mid-traffic, both together, minimum                                          1.31
+                            length, first-cycle access, resets in every cycle of a
+                            ring crossing, random start state
+``test=ring``               Control writes, status reads, a view disabled during                                          1.73
+                            its close and enabled again
+``test=queue_fill``         One line's events offered at once in both views, so that     ``fill_event_cycles``,           0.35
+                            both queues are full (section 14.3)                          ``fill_close_latency_cycles``
+``test=saturation``         One label over 1,030 lines, outside the listed runs          none                             29 to 35
+                            (section 14.4)
+=========================== ============================================================ ================================ ========
+
+Together the listed runs took 10.2 s.
+
+14.2 Checks beyond the scoreboard
+---------------------------------
+
+Every run checks the release of ``rst_n`` to the edge. ``evt_ready`` must be
+low up to edge 517 of the release and high at edge 518 (interface
+specification, section 6.1), so an early release fails as surely as a late
+one. The ring must neither forward nor take the bytes sampled at the first two
+ring_clk edges after ``ring_rst_n`` rises, and must take the byte of the
+third.
+
+The simulation models of the two SRAM macros (``tb/models``) hold their
+ports to the operations that the design issues. A bank read latched at an edge
+must be followed three edges later by a write of the same word, because every
+read is the first half of a read-modify-write (section 4.2). A line buffer read
+must be followed one or two edges later by a write of the same column
+(section 3). Where a clk reset falls in between, both ports are idle at that
+edge, which is allowed. A read that fails the rule is one that the pipeline
+does not use, so the rule also holds the read activity on which the power
+figure rests. The scan shift simulation turns these checks off with
+``+sram_port_check=0``, because shifting scrambles the pipelines.
+
+14.3 Segmenter latency and a full queue
+---------------------------------------
+
+A segmenter whose outputs are registered reacts to ``evt_ready`` some cycles
+late. With ``+segmenter_latency=N`` (0 to 8, default 0) the testbench's event
+source is such a segmenter. It offers an event in a cycle only where it saw
+``evt_ready`` high N edges earlier, and takes every offer as sent, so that an
+offer which the design does not take is lost and fails the run. At 0 the
+source holds ``evt_valid`` until the transfer, as in every other run.
+
+``test=queue_fill`` offers the events of one line at once in both views, eight
+merges in each view and eight closes in total, on four lines with 4 and 4,
+8 and 0, 0 and 8, and 4 and 4 closes. Both queues then hold eight events and
+run a ninth at one time. The run checks that every offered event is
+transferred, that no event is transferred while nine labels of its view are
+busy (the queue's occupancy as the ports show it), the outcome of every event
+at the busy vector and the descriptor link, and that each line's events end
+within the 2,080-cycle line period. It reports the most cycles that one
+line's events took, from the first offer to the last completion, and the
+longest close latency, from the transfer to the last beat, which here includes
+the wait behind queued merges.
+
+The base revision has no room beyond eight events (interface specification,
+section 3.3), so a segmenter latency above 0 must lose events there. The
+results on the RTL frozen at commit 495a295 are given below.
+
+=========================================== ======== =============================================================
+Run                                         Result   Detail
+=========================================== ======== =============================================================
+``test=queue_fill``                         PASS     96 events offered and taken, both queues full on lines 1 and 4,
+                                                     ``fill_event_cycles`` 1,757, ``fill_close_latency_cycles`` 986
+``test=queue_fill +segmenter_latency=1``    FAIL     18 errors, the first an event offered at cycle 12,492 with
+                                                     ``evt_ready`` low and lost
+``test=queue_fill +segmenter_latency=2``    FAIL     26 errors, the first as at latency 1
+=========================================== ======== =============================================================
+
+The second ECO revision lowers ready to six events and takes an event while
+fewer than eight are held, whatever ``evt_ready``, which leaves a segmenter of
+latency 2 room for its two further events. Its testbench must run
+``test=queue_fill`` at ``+segmenter_latency=2`` and count a transfer by that
+revision's rule, which the monitor of the event links gives in one place.
+
+14.4 Count saturation
+---------------------
+
+N and the pair counts saturate only after about a million pixels of one label.
+``test=saturation`` (``make saturation``) drives one label over 1,030 lines of
+one repeated line, every pixel interior and with both pair flags, after two
+lines without flags that fill the line buffers. The line's gray levels follow
+a de Bruijn sequence of the eight levels, so the 0-degree pairs spread over all
+64 bins, while equal lines put every 90-degree pair on the diagonal and every
+LBP code in three bins. The model computes the descriptor from the same pixels
+(``tests/cases/saturation_case.hex``), and the testbench compares every beat
+with it, sequence number aside, as well as with its own scoreboard. The close
+gives the values below.
+
+=============================== ====================================================
+Item                            Value
+=============================== ====================================================
+N                               1,048,575, saturated (header bit 26)
+LBP bins                        three at 65,535 (header bit 24), fractions 15
+0-degree pair count C0          1,054,720, sent as 1,048,575, used whole by the features
+90-degree pair count C90        524,280, eight bins at 65,535 (header bit 25)
+=============================== ====================================================
+
+The run passed in 29 to 35 s (2.16 million cycles). That is more than the
+listed runs' budget leaves, so it stands outside them, and ``make signoff``
+runs it after the sign-off.
+
+14.5 Mutants
+------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+mutants check of sign-off run 7 left the three survivors below. Each change
+was also put into a copy of the RTL and run through the testbench, mutant 12
+through the nine runs listed before ``test=queue_fill``.
+
+========= ================================================== =====================================================
+Survivor  Change                                             Outcome
+========= ================================================== =====================================================
+12        ``u_descriptor_gate.scan_en`` stuck at 1 at the    Survives, see below
+          clock gate cell's SCE pin
+14        ``~read_enable`` stuck at 0 at ``csb1`` of         Caught by the bank model's port check during the first
+          ``u_rear_bank_lbp``                                reset, in ``test=workload`` and ``test=resets`` on the
+                                                             copy and in ``test=latency`` in sign-off
+17        ``u_core_reset.stage1`` stuck at 1, so ``rst_n``   Caught by the release check, ``evt_ready`` rising at
+          is released one edge early                         edge 517, in ``test=workload``, ``test=resets`` and
+                                                             ``test=latency``
+========= ================================================== =====================================================
+
+With survivor 12 the descriptor unit is clocked between closes. Its control
+registers hold their state while it is idle, and its data registers are used
+only under their valid bits, so no port differs in any cycle, and only the
+clock activity, and with it the power, changes. The testbench does not look
+inside the design, which sign-off's rules for a bench require (the same bench
+runs on the flat netlists), and sign-off simulates the clock gate cell with
+the kit's own model, so no check of the project can see the gated clock. The
+mutant stays a survivor.
+
+Survivor 100 (control logic) holds ``estimate >= limit_one`` at 0 in the logic
+of the divider's ``digit_two`` alone. The selection then falls through to
+``estimate < limit_minus``, which is false wherever ``estimate >= limit_one``
+is true, since ``limit_minus`` lies below ``limit_one`` in every divisor
+interval. ``digit_two`` therefore never differs, and the mutant is equivalent,
+though sign-off counted it as a survivor.
+
+The mutants check run with the testbench of section 14.1 (``signoff run
+--only bench,mutants,coverage`` on the RTL frozen at commit 495a295) gave the
+figures below. Its draw held mutants 12, 14 and 17 again. Mutant 100 was not
+among the survivors of sign-off run 7.
+
+=============================== ============= ===========================================
+Item                            Bar           Result
+=============================== ============= ===========================================
+Mutants over all modules        26 of 30      29 of 30 caught (12 survives), 703 s
+Mutants in control logic        14 of 20      19 of 20 caught (100 survives)
+Coverage, lines                 90%           99.68%
+Coverage, branches              90%           98.23%
+=============================== ============= ===========================================
+
+Among the ten branches left uncovered are the saturation of N by a pixel and
+the limit of the header's 0-degree pair count. Only ``test=saturation`` reaches
+them, and that run is not among those that sign-off counts.

@@ -214,6 +214,59 @@ def scenario(rng):
     return pixels, lines, expected
 
 # =============================================================================
+# Saturation of N, a pair count and the bins
+# =============================================================================
+
+def de_bruijn(symbols, order):
+    """Cyclic sequence in which every run of order symbols appears once."""
+    word = [0] * symbols * order
+    sequence = []
+
+    def extend(t, p):
+        if t > order:
+            if order % p == 0:
+                sequence.extend(word[1:p + 1])
+        else:
+            word[t] = word[t - p]
+            extend(t + 1, p)
+            for j in range(word[t - p] + 1, symbols):
+                word[t] = j
+                extend(t + 1, t)
+
+    extend(1, 1)
+    return sequence
+
+
+def saturation():
+    """One label over 1,030 equal lines, every pixel interior with both pair
+    flags. The levels follow a de Bruijn sequence, so the 0-degree pairs spread
+    over all 64 bins and their count passes 2^20, while equal lines put every
+    90-degree pair on the diagonal and every LBP code in few bins."""
+    label = 9
+    lines = 1030
+    levels = de_bruijn(8, 2)
+    gray = [32 * levels[x % 64] + (7 * x) % 32 for x in range(m.COLUMNS)]
+
+    view = m.View(0)
+    view.start_counting_after_clear()
+    for line in range(2):
+        for x in range(m.COLUMNS):
+            view.pixel(x == 0, gray[x], label, False, False, False, 0)
+    for line in range(lines):
+        for x in range(m.COLUMNS):
+            view.pixel(x == 0, gray[x], label, True, True, True, 0)
+    contents = view.event(True, label, 0, 0, 1)
+    _, count, lbp, p0, p90 = contents
+    assert count == m.COUNT_MAX and sum(p0) > m.PAIR_MAX
+    assert max(lbp) == m.BIN_MAX and max(p90) == m.BIN_MAX
+    beats = m.descriptor(0, label, 0, count, lbp, p0, p90)
+
+    records = [hexw((label << 32) | lines, 16)]
+    records += [hexw(value, 16) for value in gray]
+    records += [hexw(beat, 16) for beat in beats]
+    return records
+
+# =============================================================================
 # Stimulus parameters
 # =============================================================================
 
@@ -255,6 +308,10 @@ def main():
           "Beats of each descriptor, sequence numbers from 0 (16 digits), a line of all ones, "
           "then the six counters: busy pixels, discards, small closes, descriptors, line errors, "
           "events while off", expected)
+    write("saturation_case.hex", "One label saturating N, the 0-degree pair count and bins",
+          "label << 32 | lines, the gray level of each of the 1,024 columns, then the eleven "
+          "beats of the front view's descriptor with sequence number 0 (16 digits each)",
+          saturation())
     write("workload_plan.hex", "Closes per line of the workload run",
           "One line a line period: front closes (2 digits), rear closes (2 digits)", workload_plan())
 

@@ -10,9 +10,9 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build", "bench")
+BUILD = os.environ.get("BENCH_BUILD", os.path.join(ROOT, "build", "bench"))
 THREADS = 4
-RUN_TIMEOUT_S = 120
+RUN_TIMEOUT_S = 300
 
 
 def build(design, bench):
@@ -77,6 +77,10 @@ def main():
     with open(os.path.join(ROOT, "design.json")) as handle:
         design = json.load(handle)
     bench = design["bench"]
+    # Runs named on the command line replace the listed ones and have no budget
+    if len(sys.argv) > 1:
+        bench["plusargs"] = sys.argv[1:]
+        bench["seconds"] = None
     period_ns = design["clocks"][0]["period_ns"]
     os.makedirs(os.path.join(BUILD, "logs"), exist_ok=True)
 
@@ -95,7 +99,10 @@ def main():
             passed += 1
         else:
             failed += 1
-    print("runs took %.1f s together, the budget is %s s" % (total, bench.get("seconds")))
+    if bench.get("seconds"):
+        print("runs took %.1f s together, the budget is %s s" % (total, bench["seconds"]))
+    else:
+        print("runs took %.1f s together" % total)
     if bench.get("seconds") and total > bench["seconds"]:
         print("over the time budget")
         failed += 1

@@ -100,7 +100,7 @@ set handle [open $folder/sources.f w]
 puts $handle [join $sources "\n"]
 close $handle
 
-set plusargs {}
+set plusargs {+sram_port_check=0}
 for {set chain 0} {$chain < $chains} {incr chain} {
   lappend plusargs +length$chain=$length($chain)
 }

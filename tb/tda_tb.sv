@@ -234,6 +234,7 @@ module tda_tb;
   beat_t       expected_beats [2][$];
   expected_t   expected_meta [2][$];
   beat_t       current_beats [BEATS];
+  beat_t       received_beats [BEATS];
   expected_t   current_meta;
   int          current_view;
   int          beat_index;
@@ -307,8 +308,11 @@ module tda_tb;
   // Scoreboard: clk domain reset
   // ===========================================================================
 
-  bit in_clk_reset;
-  int reset_edges;
+  localparam int RESET_READY_EDGE = 518;
+
+  bit     in_clk_reset;
+  int     reset_edges;
+  longint release_edge;
 
   function automatic void clk_reset_state();
     for (int v = 0; v < 2; v++) begin
@@ -649,6 +653,15 @@ module tda_tb;
   // ===========================================================================
 
   function automatic void check_ready(int v);
+    // First transfer after rst_n: exactly at the specified edge, never earlier
+    if (cstate[v] == CS_WAIT_CLEAR && !enable_clear[v]) begin
+      if (evt_ready[v] && release_edge != RESET_READY_EDGE)
+        fail($sformatf("%s evt_ready rose at clk edge %0d after rst_n, specified %0d",
+                       view_name(v), release_edge, RESET_READY_EDGE));
+      if (!evt_ready[v] && release_edge == RESET_READY_EDGE)
+        fail($sformatf("%s evt_ready still low at clk edge %0d after rst_n",
+                       view_name(v), RESET_READY_EDGE));
+    end
     if (!evt_ready[v]) begin
       ready_low_run[v]++;
       ready_was_low[v] = 1'b1;
@@ -737,6 +750,7 @@ module tda_tb;
       count_status(v, CT_DESC);
     end
 
+    received_beats[beat_index] = data;
     if (current_known) begin
       expected = current_beats[beat_index];
       if (data !== expected)
@@ -770,6 +784,8 @@ module tda_tb;
   bit          release_offered [2];
 
   always @(posedge clk) begin
+    for (int v = 0; v < 2; v++)
+      ready_history[v] = {ready_history[v][6:0], evt_ready[v] === 1'b1};
     if (checking && !finished) begin
       if (!rst_n) begin
         if (!in_clk_reset) begin
@@ -790,10 +806,13 @@ module tda_tb;
         xfer_flag[0] = evt_valid[0] && evt_ready[0];
         xfer_flag[1] = evt_valid[1] && evt_ready[1];
       end else begin
-        if (in_clk_reset)
+        if (in_clk_reset) begin
           for (int v = 0; v < 2; v++)
             release_offered[v] = evt_valid[v];
+          release_edge = 0;
+        end
         in_clk_reset = 1'b0;
+        release_edge++;
         for (int v = 0; v < 2; v++) begin
           if ($isunknown(evt_ready[v]) || $isunknown(evt_busy[v]))
             fail($sformatf("%s evt_ready or evt_busy unknown", view_name(v)));
@@ -807,6 +826,8 @@ module tda_tb;
             take_pixel(v, pix_sol[v], pix_gray[v], pix_label[v], pix_same_left[v],
                        pix_same_above[v], pix_interior[v], evt_busy[v][pix_label[v]]);
         end
+        // Base revision's transfer rule. The second ECO revision also takes an
+        // event while ready is low and fewer than eight are held.
         for (int v = 0; v < 2; v++) begin
           xfer_flag[v] = evt_valid[v] && evt_ready[v];
           if (xfer_flag[v])
@@ -1257,7 +1278,14 @@ module tda_tb;
   bit          event_gate [2];
   longint      events_offered [2];
   longint      events_transferred [2];
+  longint      events_lost [2];
   int          auto_wait [2];
+
+  // Segmenter with registered outputs: it offers an event only where it saw
+  // evt_ready high segmenter_latency edges earlier, and takes every offer as
+  // sent. At 0 it holds evt_valid until the transfer.
+  int          segmenter_latency;
+  logic [7:0]  ready_history [2];
 
   // Pick labels for an automatic event; returns 0 while none are eligible
   function automatic bit resolve_auto(int v, ref request_t request);
@@ -1301,16 +1329,25 @@ module tda_tb;
     forever begin
       @(negedge clk);
       if (evt_valid[v]) begin
-        if (!xfer_flag[v])
+        if (segmenter_latency == 0 && !xfer_flag[v])
           continue;
+        if (xfer_flag[v]) begin
+          events_transferred[v]++;
+        end else begin
+          events_lost[v]++;
+          mark_done(offer_tag[v], cycle);
+          fail($sformatf("%s event (close %0b, A %0d, B %0d) offered with evt_ready low is lost",
+                         view_name(v), evt_close[v], evt_a[v], evt_b[v]));
+        end
         xfer_flag[v] = 1'b0;
-        events_transferred[v]++;
         evt_valid[v] = 1'b0;
       end
       evt_close[v] = draw(RNG_EVENT + v, 2) != 0;
       evt_a[v] = 4'(draw(RNG_EVENT + v, 16));
       evt_b[v] = 4'(draw(RNG_EVENT + v, 16));
       if (requests[v].size() == 0 || !event_gate[v] || control_unsettled)
+        continue;
+      if (segmenter_latency > 0 && !ready_history[v][segmenter_latency - 1])
         continue;
       request = requests[v][0];
       if (gap_count < int'(request.gap)) begin
@@ -2043,6 +2080,143 @@ module tda_tb;
     if (closes_desc[0] + closes_desc[1] < 80)
       fail($sformatf("only %0d closes gave a descriptor", closes_desc[0] + closes_desc[1]));
     snapshot_check();
+  endtask
+
+  // ===========================================================================
+  // Queue fill: one line's events offered at once in both views
+  // ===========================================================================
+
+  task automatic test_queue_fill();
+    int     closes [4][2];
+    int     most_busy [2];
+    bit     both_full;
+    longint worst;
+    longint took;
+    longint start;
+    closes = '{'{4, 4}, '{8, 0}, '{0, 8}, '{4, 4}};
+    bring_up();
+    pixel_rate_interior[0] = 200;
+    pixel_rate_interior[1] = 200;
+    wait_lines(0, 2);
+    step($sformatf("queue_fill: segmenter latency %0d", segmenter_latency));
+    workload_tracking = 1'b1;
+    measure_latency = 1'b1;
+    both_full = 1'b0;
+    for (int line = 1; line <= 4; line++) begin
+      wait_lines(0, 1);
+      for (int v = 0; v < 2; v++) begin
+        most_busy[v] = 0;
+        for (int i = 0; i < 8; i++) begin
+          queue_event(v, EK_AUTO_MERGE, 1'b0, 0, 0, line);
+          if (i < closes[line - 1][v])
+            queue_event(v, EK_AUTO_CLOSE, 1'b1, 0, 0, line);
+        end
+      end
+
+      // Both queues hold eight events and run a ninth at one time
+      start = cycle;
+      while (line_events[line] > 0 && cycle - start < 20000) begin
+        @(negedge clk);
+        for (int v = 0; v < 2; v++)
+          if (pending[v].size() > most_busy[v])
+            most_busy[v] = pending[v].size();
+        if (pending[0].size() == MAX_BUSY && pending[1].size() == MAX_BUSY)
+          both_full = 1'b1;
+      end
+      wait_idle(30000);
+      $display("BENCH queue_fill line %0d: %0d and %0d events, at most %0d and %0d busy labels",
+               line, 8 + closes[line - 1][0], 8 + closes[line - 1][1], most_busy[0], most_busy[1]);
+    end
+    measure_latency = 1'b0;
+    if (!both_full)
+      stimulus_fault("the two event queues were never full at one time");
+
+    worst = 0;
+    for (int line = 1; line <= 4; line++) begin
+      if (line_events[line] != 0)
+        fail($sformatf("queue_fill line %0d has %0d events not completed", line, line_events[line]));
+      took = line_last_done[line] - line_first_offer[line];
+      $display("BENCH queue_fill line %0d: events from cycle %0d to %0d, %0d cycles", line,
+               line_first_offer[line], line_last_done[line], took);
+      if (took > worst)
+        worst = took;
+    end
+    workload_tracking = 1'b0;
+    for (int v = 0; v < 2; v++) begin
+      $display("BENCH queue_fill %s: %0d events offered, %0d transferred, %0d lost", view_name(v),
+               events_offered[v], events_transferred[v], events_lost[v]);
+      if (events_offered[v] != events_transferred[v])
+        fail($sformatf("%s: %0d events offered but %0d transferred", view_name(v),
+                       events_offered[v], events_transferred[v]));
+    end
+    $display("FIGURE fill_event_cycles %0d", worst);
+    $display("FIGURE fill_close_latency_cycles %0d", latency_max);
+    if (worst > 2080)
+      fail($sformatf("one line's events took %0d cycles, more than the 2,080-cycle line period", worst));
+    snapshot_check();
+  endtask
+
+  // ===========================================================================
+  // Saturation: one object long enough to saturate N, a pair count and bins
+  // ===========================================================================
+
+  logic [63:0] file_saturation [1036];
+
+  task automatic test_saturation();
+    int          label;
+    int          lines;
+    int          bad;
+    logic [63:0] expected;
+    for (int i = 0; i < 1036; i++)
+      file_saturation[i] = '1;
+    $readmemh("tests/cases/saturation_case.hex", file_saturation);
+    if (&file_saturation[1035]) begin
+      fail("saturation case file incomplete");
+      return;
+    end
+    label = int'(file_saturation[0][35:32]);
+    lines = int'(file_saturation[0][15:0]);
+    reserved[0][label] = 1'b1;
+    bring_up();
+
+    // The rear view idles, which halves the run time
+    pixels_running[1] = 1'b0;
+
+    // Two lines without flags fill the line buffers, then the counted lines
+    step($sformatf("saturation: label %0d over %0d lines", label, lines));
+    for (int x = 0; x < COLUMNS; x++) begin
+      next_label[0][x] = label;
+      next_gray[0][x] = int'(file_saturation[1 + x][7:0]);
+      next_flags[0][x] = PF_STRICT;
+    end
+    pattern_commit(0);
+    wait_lines(0, 1);
+    for (int x = 0; x < COLUMNS; x++)
+      next_flags[0][x] = PF_STRICT | PF_INTERIOR | PF_LEFT | PF_ABOVE;
+    pattern_commit(0);
+    wait_lines(0, lines - 1);
+    for (int x = 0; x < COLUMNS; x++)
+      next_flags[0][x] = PF_STRICT;
+    pattern_commit(0);
+    if (ncount[0][label] != COUNT_MAX)
+      stimulus_fault($sformatf("label %0d holds N %0d, not saturated", label, ncount[0][label]));
+
+    reserved[0][label] = 1'b0;
+    close_and_wait(0, label);
+
+    // The descriptor against the model's, sequence number aside
+    bad = 0;
+    for (int b = 0; b < BEATS; b++) begin
+      expected = file_saturation[1025 + b];
+      if (b == 0)
+        expected[23:16] = received_beats[0][23:16];
+      if (received_beats[b] !== expected) begin
+        bad++;
+        fail($sformatf("saturation beat %0d: model %016h, design %016h", b, expected, received_beats[b]));
+      end
+    end
+    $display("BENCH saturation: header %016h, last LBP beat %016h, %0d mismatches against the model",
+             received_beats[0], received_beats[8], bad);
   endtask
 
   // ===========================================================================
@@ -2974,6 +3148,7 @@ module tda_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     in_clk_reset = 1'b0;
+    release_edge = 0;
     in_ring_reset = 1'b0;
     ring_release_edges = 0;
     ring_in_valid = 1'b0;
@@ -3014,6 +3189,8 @@ module tda_tb;
       event_gate[v] = 1'b1;
       events_offered[v] = 0;
       events_transferred[v] = 0;
+      events_lost[v] = 0;
+      ready_history[v] = '0;
       auto_wait[v] = 0;
       xfer_flag[v] = 1'b0;
       offer_tag[v] = 0;
@@ -3047,6 +3224,12 @@ module tda_tb;
     ring_trace = $test$plusargs("ring_trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 32'd1;
+    if (!$value$plusargs("segmenter_latency=%d", segmenter_latency))
+      segmenter_latency = 0;
+    if (segmenter_latency < 0 || segmenter_latency > 8) begin
+      fail($sformatf("segmenter_latency %0d outside 0 to 8", segmenter_latency));
+      segmenter_latency = 0;
+    end
     rng_state[RNG_TEST] = next_random(seed ^ 32'h9E37_79B9);
     rng_state[RNG_READY] = next_random(seed ^ 32'h7F4A_7C15);
     rng_state[RNG_RING] = next_random(seed ^ 32'h94D0_49BB);
@@ -3063,6 +3246,8 @@ module tda_tb;
     case (test_name)
       "workload": limit_cycles = 80000;
       "latency":  limit_cycles = 80000;
+      "queue_fill": limit_cycles = 80000;
+      "saturation": limit_cycles = 2300000;
       "stalls":   limit_cycles = 120000;
       "hazards":  limit_cycles = (test_part == 2) ? 200000 : 120000;
       "resets":   limit_cycles = 260000;
@@ -3090,6 +3275,8 @@ module tda_tb;
         case (test_name)
           "workload": test_workload();
           "latency":  test_latency();
+          "queue_fill": test_queue_fill();
+          "saturation": test_saturation();
           "stalls":   test_stalls();
           "hazards":  test_hazards();
           "resets":   test_resets();

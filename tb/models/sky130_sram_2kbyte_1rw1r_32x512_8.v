@@ -67,4 +67,37 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   assign dout0 = dout0_q;
   assign dout1 = dout1_q;
 
+  // Port use of the bank pipeline
+  // Every read is the first half of a read-modify-write, whose word is written
+  // back at the third edge after the read. A read without that write is a read
+  // that the pipeline does not use. A clk reset in between leaves both ports
+  // idle at that edge, which is allowed. A scan shift scrambles the pipeline,
+  // so its simulation turns the check off with +sram_port_check=0.
+  reg        port_check;
+  reg        read_pending [0:2];
+  reg [8:0]  read_pending_address [0:2];
+  integer    edges_seen;
+
+  // Pending reads from before the first edges are the start state, not reads
+  initial begin
+    edges_seen = 0;
+    if (!$value$plusargs("sram_port_check=%d", port_check))
+      port_check = 1'b1;
+  end
+
+  always @(posedge clk0) begin
+    if (edges_seen < 3)
+      edges_seen <= edges_seen + 1;
+    else if (port_check && read_pending[2] === 1'b1
+        && !(csb0 === 1'b0 && web0 === 1'b0 && addr0 === read_pending_address[2])
+        && !(csb0 === 1'b1 && csb1 === 1'b1))
+      $error("%m: read of word %0d has no write-back three edges later", read_pending_address[2]);
+    read_pending[2]         <= read_pending[1];
+    read_pending[1]         <= read_pending[0];
+    read_pending[0]         <= !csb1;
+    read_pending_address[2] <= read_pending_address[1];
+    read_pending_address[1] <= read_pending_address[0];
+    read_pending_address[0] <= addr1;
+  end
+
 endmodule
