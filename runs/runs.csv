@@ -13,4 +13,4 @@ rebuild_1,2026-12-23,cd33fad,sign-off,1.651,0.000,0.098,0,0,485314,"make signoff
 place_keep0,2026-12-23,3a16991,clock tree,0.923,0.000,0.050,,,,"placement keeps none of its buffers (GPL_KEEP_OVERFLOW = 0): 41,841 cells after the tree against 43,534, setup 0.66 ns worse; not taken"
 route_stitch,2026-12-23,d4fbbee,detailed route,1.882,0.000,0.092,0,,488704,"chains stitched by clock branch: shift-mode hold buffers 61 to 1; final DEF identical in two builds"
 signoff_8,2026-12-23,c51bb86,sign-off,1.984,0.000,0.098,0,0,488704,"chains stitched by clock branch; layout checks pass; FAIL: bench and mutant builds killed for memory"
-signoff_8b,2026-12-23,c51bb86,sign-off,,,,,,,"--only bench,mutants,goals: bench 13 of 13, mutants 27 of 30 and 20 of 20; goals lack die area in such a run"
+signoff_8b,2026-12-23,c51bb86,sign-off,,,,,,,"--only bench,mutants,goals: bench 13 of 13, mutants 27 of 30 and 19 of 20; goals lack die area in such a run"

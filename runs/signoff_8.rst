@@ -31,7 +31,7 @@ goals then had no bench figures.
 
 A second run, ``--only bench,mutants,goals`` with 4 cores, on the same clone
 then passed the bench (13 of 13 items, line_event_cycles 1,757, close latency
-145) and the mutants (27 of 30, 20 of 20 in control logic, survivors 12, 14
+145) and the mutants (27 of 30, 19 of 20 in control logic, survivors 12, 14
 and 17 as in run 7, and 100 in control logic). Its goals check failed only
 because such a run measures no die area. The base is therefore not signed off
 by one run at this layout. The next whole run is that of the release.
