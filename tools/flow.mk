@@ -47,7 +47,7 @@ FLOW_TIME  = echo "$(1) $$(( $$($(FLOW_CLOCK)) - $$start ))" >> $(FLOW_REPORTS)/
 # for a newer date alone: its hash file is rewritten only on a new hash
 FLOW_SYNTH_INPUTS     = $(FLOW_NETLIST) $(FLOW_ROOT)/constraints/tda_func.sdc $(FLOW_ROOT)/flow/config.mk $(FLOW_PARASITICS) \
                         $(FLOW_SRAM_LEFS) $(foreach macro,$(FLOW_SRAMS),$(FLOW_ROOT)/build/tda/lib/$(macro).lib)
-FLOW_FLOORPLAN_INPUTS = $(FLOW_HASH)/synth.hash $(FLOW_ROOT)/doc/interface.rst \
+FLOW_FLOORPLAN_INPUTS = $(FLOW_HASH)/synth.hash $(FLOW_HASH)/pin_order.rst \
                         $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl notch.tcl scan_swap.tcl macros.tcl pins.tcl \
                           tap_check.tcl pdn.tcl grid_check.tcl write_def.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_HASH)/floorplan.hash \
@@ -78,7 +78,15 @@ $(FLOW_HASH)/synth.hash: flow-force $(FLOW_SRAM_LEFS) $(FLOW_NETLIST) \
   $(foreach macro,$(FLOW_SRAMS),$(FLOW_ROOT)/build/tda/lib/$(macro).lib)
 	$(call flow_hash,$(FLOW_SYNTH_INPUTS))
 
-$(FLOW_HASH)/floorplan.hash: flow-force $(FLOW_OUT)/synth.done
+# The pins follow the interface's pin order section alone, so edits to the
+# rest of that document start no new floorplan
+$(FLOW_HASH)/pin_order.rst: flow-force
+	@mkdir -p $(@D)
+	@sed -n '/^7\. Pin order/,$$p' $(FLOW_ROOT)/doc/interface.rst > $@.new
+	@test -s $@.new || { echo "doc/interface.rst has no pin order section"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_HASH)/floorplan.hash: flow-force $(FLOW_OUT)/synth.done $(FLOW_HASH)/pin_order.rst
 	$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS))
 
 $(FLOW_HASH)/place.hash: flow-force $(FLOW_OUT)/floorplan.def
