@@ -15,6 +15,8 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # -----------------------------------------------------------------------------
 # RTL and bench
@@ -73,6 +75,7 @@ ci:
 	$(MAKE) equivalence EQ_NETLIST=build/tda/flow/placed.v
 	signoff run $(CONFIG) --early build/tda/flow/placed.def
 	$(MAKE) test
+	$(MAKE) eco-test
 
 # Grid feed points of the sign-off, generated from the routed layout
 power-sources: flow-final
