@@ -83,11 +83,28 @@ power-sources: flow-final
 	cmp build/tda/power_sources.toml signoff/tda_power.toml || \
 	  { echo "the feed points moved: copy build/tda/power_sources.toml to signoff/tda_power.toml"; exit 1; }
 
-# From a clean checkout to GDS, then the whole sign-off and the own checks
-signoff: flow-final power-sources
-	signoff run $(CONFIG)
-	$(MAKE) checks
-	$(MAKE) saturation
+# From a clean checkout: the base to GDS, both ECOs on its routed database,
+# the sign-off of each level one at a time, the own checks and the hand-off
+# views of both revisions. Every step runs, and the target fails at the end
+# if one of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LEVELS  = tda tda_eco1 tda_eco2
+SIGNOFF_CHECKS  = checks saturation flow-check check-placed eco-test eco-checks eco-equivalence
+
+signoff: flow-final power-sources eco-layout
+	@mkdir -p build/signoff; failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for revision in base tda_eco2; do \
+	  $(MAKE) handoff handoff-check REV=$$revision || failed="$$failed handoff-$$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
 
 signoff-quick:
 	signoff run $(CONFIG) --only slack,electrical

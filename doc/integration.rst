@@ -311,4 +311,7 @@ taken once eight are held.
 
 While a view is disabled, its ``evt_ready`` is high and its events are taken
 and discarded. During a clk domain reset and the bank clear that follows it,
-``evt_ready`` is low.
+``evt_ready`` is low. In ``tda_eco2`` the room for the seventh and eighth
+events closes together with ``evt_ready`` when a reset or a bank clear
+starts, so events offered in the two cycles after that fall are not taken.
+The segmenter must offer them again once ``evt_ready`` rises.
