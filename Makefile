@@ -83,17 +83,19 @@ power-sources: flow-final
 	cmp build/tda/power_sources.toml signoff/tda_power.toml || \
 	  { echo "the feed points moved: copy build/tda/power_sources.toml to signoff/tda_power.toml"; exit 1; }
 
-# From a clean checkout: the base to GDS, both ECOs on its routed database,
-# the sign-off of each level one at a time, the own checks and the hand-off
-# views of both revisions. Every step runs, and the target fails at the end
-# if one of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+# From a clean checkout: the base to GDS and its sign-off, then each ECO as
+# an edit of the routed database before it, which reads that level's
+# sign-off parasitics, and its own sign-off, one level at a time. Then every
+# own check and the hand-off views of both revisions. Every step runs, and
+# the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
+# options to each sign-off run (--release applies the release bars).
 SIGNOFF_FLAGS  ?=
-SIGNOFF_LEVELS  = tda tda_eco1 tda_eco2
 SIGNOFF_CHECKS  = checks saturation flow-check check-placed eco-test eco-checks eco-equivalence
 
-signoff: flow-final power-sources eco-layout
+signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in tda tda_eco1 tda_eco2; do \
+	  if [ $$level != tda ]; then $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level"; fi; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$level"; \
 	done; \
