@@ -98,13 +98,52 @@ equivalence check of ``final.v`` against the patched RTL ended
 comparison with the resynthesized netlist (``--only equiv``) passed 6 of 6
 items in 27 s.
 
-3. Not checked
+3. Whole sign-off
+=================
+
+The whole sign-off of the revision then ran once (``signoff run
+signoff/tda_eco1.toml -j 7``). Every check of the layout passed, among them
+DRC, LVS, antennas, the grid and its drop, crossings, the netlist bench
+(gatesim), coverage and the frozen check. The bench and mutant builds were
+killed for lack of memory, because a second sign-off ran beside it, and a
+run of ``--only bench,mutants`` with two jobs then passed both (bench 14 of
+14, mutants 29 of 30 and 19 of 20 in control logic, survivors 12 and 100 as
+on the base). The goals lacked the bench figures in the first run, and the
+record check failed because ``runs/signoff.csv`` held no row for the
+revision yet.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for tda_eco1
+   figures: synth_cells=30592 cell_area_um2=4.8947e+05 power_mw=125.89
+     setup_slack_ns=1.7589 hold_slack_ns=0.098337
+   SIGNOFF FAIL tda_eco1 (not signed off): 27 passed; failed: bench,
+     mutants, goals, record
+
+The drop is unchanged by the edit, as below.
+
+============================== ============ ============
+Figure (whole sign-off)        Base, run 8  ECO 1
+============================== ============ ============
+Setup slack, func, ss (ns)     1.984        1.759
+Hold slack, func, ff (ns)      0.098        0.098
+Static drop, VSS               0.436%       0.436%
+Power, typical (mW)            125.88       125.89
+Routed cells                   44,774       44,848
+============================== ============ ============
+
+4. Not checked
 ==============
 
-The whole sign-off of the revision was not run here, so DRC, LVS, antennas,
-the grid's drop, crossings and the bench on the netlist are left to it. The
-script's own before and after slacks come from one session that holds all
-three corners, and differ from sign-off's, which times one corner at a time.
+The script's own before and after slacks come from one session that holds
+all three corners, and differ from sign-off's, which times one corner at a
+time.
 
 Neither ECO adds or removes a register, so the script's path for new flops
 (scan flop, nearest clock leaf net, chain link) and for removed ones ran
