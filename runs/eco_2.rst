@@ -91,11 +91,43 @@ patches ended ``EQUIVALENT (exit 0)`` with ``scan_en`` held at 0, and
 sign-off's own comparison with the resynthesized netlist (``--only equiv``)
 passed 6 of 6 items in 28 s.
 
-3. Not checked
+3. Whole sign-off
+=================
+
+The whole sign-off of the revision then ran once (``signoff run
+signoff/tda_eco2.toml -j 6``) and passed 30 checks, among them DRC, LVS,
+antennas, the grid and its drop, the bench on RTL and on the netlist with
+the registered segmenter (queue fill at a latency of two cycles), coverage,
+mutants (29 of 30, 20 of 20 in control logic, survivor 12) and the frozen
+check against ECO 1. The record check failed only because
+``runs/signoff.csv`` held no row for the revision yet.
+
+.. code-block:: text
+
+   figures: bench_line_event_cycles=1757 bench_close_latency_cycles=145
+     bench_fill_event_cycles=1757 bench_fill_close_latency_cycles=986
+     synth_cells=30481 cell_area_um2=4.898e+05 power_mw=125.91
+     setup_slack_ns=0.70547 hold_slack_ns=0.098337
+   SIGNOFF FAIL tda_eco2 (not signed off): 30 passed; failed: record
+
+On the ECO 2 RTL the bench measured 1,757 cycles for a line's events and 145
+cycles of close latency, as on the base, and 986 cycles for the last close
+while both queues are full.
+
+============================== ============ ============
+Figure (whole sign-off)        ECO 1        ECO 2
+============================== ============ ============
+Setup slack, func, ss (ns)     1.759        0.705
+Hold slack, func, ff (ns)      0.098        0.098
+Setup slack, shift, ss (ns)    8.537        8.537
+Static drop, VSS               0.436%       0.436%
+Power, typical (mW)            125.89       125.91
+Routed cells                   44,848       44,904
+============================== ============ ============
+
+4. Not checked
 ==============
 
-The whole sign-off of the revision was not run here, so DRC, LVS, antennas,
-the grid's drop, crossings and the bench on the netlist are left to it. The
-0.70 ns of setup slack on the ready path is the least of the block. The
+The 0.70 ns of setup slack on the ready path is the least of the block. The
 path was not resized, because the slack is met and a repair of the existing
 cells on it would count against the cells moved and resized.

@@ -16,3 +16,4 @@ signoff_8,2026-12-23,c51bb86,sign-off,1.984,0.000,0.098,0,0,488704,"chains stitc
 signoff_8b,2026-12-23,c51bb86,sign-off,,,,,,,"--only bench,mutants,goals: bench 13 of 13, mutants 27 of 30 and 19 of 20; goals lack die area in such a run"
 eco1_signoff_1,2026-12-23,32ecc7a,sign-off,1.759,0.000,0.098,0,0,489471,"tda_eco1 whole run: every layout check passes, 142 cells added, none moved; FAIL: bench and mutant builds killed for memory, no record row"
 eco1_signoff_1b,2026-12-23,32ecc7a,sign-off,,,,,,,"tda_eco1 --only bench,mutants: bench 14 of 14, mutants 29 of 30 and 19 of 20"
+eco2_signoff_1,2026-12-23,32ecc7a,sign-off,0.705,0.000,0.098,0,0,489801,"tda_eco2 whole run: 30 checks pass, 56 cells added, none moved; FAIL: no record row"
