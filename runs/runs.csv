@@ -17,3 +17,4 @@ signoff_8b,2026-12-23,c51bb86,sign-off,,,,,,,"--only bench,mutants,goals: bench 
 eco1_signoff_1,2026-12-23,32ecc7a,sign-off,1.759,0.000,0.098,0,0,489471,"tda_eco1 whole run: every layout check passes, 142 cells added, none moved; FAIL: bench and mutant builds killed for memory, no record row"
 eco1_signoff_1b,2026-12-23,32ecc7a,sign-off,,,,,,,"tda_eco1 --only bench,mutants: bench 14 of 14, mutants 29 of 30 and 19 of 20"
 eco2_signoff_1,2026-12-23,32ecc7a,sign-off,0.705,0.000,0.098,0,0,489801,"tda_eco2 whole run: 30 checks pass, 56 cells added, none moved; FAIL: no record row"
+record_1,2026-12-23,c27bb34,sign-off,1.984,0.000,0.098,,,488704,"--only bench,size,placement,routing,slack,constrained,exceptions,power --record on tda, tda_eco1 and tda_eco2: the record gains both ECO levels and the queue fill figures"

@@ -1,5 +1,7 @@
 name,figure,value
 tda,bench_close_latency_cycles,145
+tda,bench_fill_close_latency_cycles,986
+tda,bench_fill_event_cycles,1757
 tda,bench_lanes,2
 tda,bench_line_event_cycles,1757
 tda,cell_area_um2,488704
@@ -17,3 +19,39 @@ tda,setup_slack_ns,1.98416
 tda,synth_cells,30688
 tda,timed_endpoints,40340
 tda,wire_length_um,2.32226e+06
+tda_eco1,bench_close_latency_cycles,145
+tda_eco1,bench_fill_close_latency_cycles,986
+tda_eco1,bench_fill_event_cycles,1757
+tda_eco1,bench_lanes,2
+tda_eco1,bench_line_event_cycles,1757
+tda_eco1,cell_area_um2,489471
+tda_eco1,core_area_um2,8.09858e+06
+tda_eco1,die_area_um2,8.21854e+06
+tda_eco1,excepted_endpoints,7542
+tda_eco1,exceptions,16
+tda_eco1,hold_slack_ns,0.098337
+tda_eco1,max_delays_ns,32.5
+tda_eco1,period_ns,12.5
+tda_eco1,power_mw,125.888
+tda_eco1,setup_slack_ns,1.75889
+tda_eco1,synth_cells,30592
+tda_eco1,timed_endpoints,40340
+tda_eco1,wire_length_um,2.32516e+06
+tda_eco2,bench_close_latency_cycles,145
+tda_eco2,bench_fill_close_latency_cycles,986
+tda_eco2,bench_fill_event_cycles,1757
+tda_eco2,bench_lanes,2
+tda_eco2,bench_line_event_cycles,1757
+tda_eco2,cell_area_um2,489801
+tda_eco2,core_area_um2,8.09858e+06
+tda_eco2,die_area_um2,8.21854e+06
+tda_eco2,excepted_endpoints,7542
+tda_eco2,exceptions,16
+tda_eco2,hold_slack_ns,0.098337
+tda_eco2,max_delays_ns,32.5
+tda_eco2,period_ns,12.5
+tda_eco2,power_mw,125.911
+tda_eco2,setup_slack_ns,0.705468
+tda_eco2,synth_cells,30481
+tda_eco2,timed_endpoints,40340
+tda_eco2,wire_length_um,2.32739e+06
