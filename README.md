@@ -5,92 +5,128 @@ a flat sky130hd block clocked at 80 MHz. It takes the segmenter's front and rear
 pixel streams, keeps LBP and co-occurrence histograms of every labelled object in
 six SRAM banks, merges and closes objects on the segmenter's events, and sends an
 eleven-beat descriptor of each closed object to the classifier. Ten SRAM macros
-sit in an L-shaped outline with the segmenter in the northeast notch.
+sit in an L-shaped outline with the segmenter in the northeast notch. Two
+functional ECOs follow the signed-off base: `tda_eco1` rounds the LBP fractions
+to nearest, and `tda_eco2` adds to it an event ready that falls at six of eight
+queue entries.
 
 ![Routed layout](doc/images/routed.png)
 
 The specification is in `doc/`: `specification.rst` (units, pipelines,
-floorplan, clocks, power grid and budgets), `interface.rst` (ports, registers,
-descriptor format, pin order), `integration.rst` and `design_review.rst`.
+floorplan, clocks, power grid, budgets and verification), `interface.rst`
+(ports, registers, descriptor format, pin order), `integration.rst` (for the
+chip team, with the hand-off views) and `design_review.rst`.
+
+## Release
+
+Release 1.0 is the commit from which one `make signoff` on a clean checkout
+rebuilds and signs off all three levels. The release run and its verdicts are
+recorded in `runs/release_1.rst` once it has run.
 
 ## Targets and results
 
-Figures come from sign-off run 7 (`runs/signoff_7.rst`, configuration of
-commit 8365b98) on the layout of the RTL frozen at commit 495a295, whose figures
-equal those of runs 5 and 6 (`runs/signoff_3.rst`), and from the bench runs of
-commit 94d9427, unless the row names another run.
+Figures come from the whole sign-off runs of each level: the base from run 8
+(`runs/signoff_8.rst`, bench and mutants from run 8b), `tda_eco1` and
+`tda_eco2` from their first whole runs (`runs/eco_1.rst`, `runs/eco_2.rst`,
+commit 32ecc7a), unless the row names another run. The three
+revisions share the outline, the SRAM placement, the clock tree and the grid.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns, slack >= 0 | setup slack +1.651 ns (func), +8.557 ns (shift) | sign-off run 7 |
-| Hold at ff, 0.05 ns uncertainty | slack >= 0 | +0.098 ns (func and shift) | sign-off run 7 |
-| Hold at ss and tt | slack >= 0 | +0.413 ns, +0.198 ns | sign-off run 7 |
-| Close latency, two lanes | at most 180 cycles | 145 cycles | bench `test=latency` |
-| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles (plan 1,900) | 1,757 cycles | bench `test=workload` |
-| Descriptor lanes | 1 to 2, planned 2 | 2 | bench `test=latency` |
-| Port budgets: segmenter 5.0 ns, descriptor 6.8 ns, ring 20 ns | met | met, port register skew 0.052 ns | sign-off run 7 |
-| Slew, capacitance, fanout | Liberty and SDC | met | sign-off run 7 |
-| Signals on met1 to met4, grid on met4 and met5 | met | met | sign-off run 5, `make flow-check` |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% (7.9 mV) at 126 mW, fed at the 85 met5 strap ends of each rail | sign-off run 7 |
-| Outline: L, notch about 40%, 44% starting utilization | frozen at RTL freeze | 2866.72 x 2866.88 um die, notch 1146.78 x 1147.84 um, 44.01% as sized, 45.25% placed | floorplan of commit 01f4531 |
-| Pin sides and order | notch edges, south, west | 195 pins in table order | `make flow-check` |
-| Placed cells (estimate 34,000) | estimate | 30,688 synthesized, 43,817 placed | sign-off run 7 |
-| DRC, LVS, antennas (SRAM inputs included), router | clean | clean | sign-off run 7 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off run 7 |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | bench sign-off of commit 94d9427 |
-| ECO room | 150 cells, at most 300 moved | each of three sites fits 150 cells within 50 um without moving a cell | `make eco-room` on the run 5 layout |
-
+| Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` |
+|---|---|---|---|---|
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns, slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns |
+| Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 |
+| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 |
+| Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns |
+| Slew, capacitance, fanout | Liberty and SDC | met | met | met |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% |
+| Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same |
+| Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged |
+| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 |
+| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved |
+| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged |
+| Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) |
+| DRC, LVS, antennas, router | clean | clean | clean | clean |
+| Mutants | 85% all, 70% control | 27 of 30, 19 of 20 (run 8b, bench of c51bb86) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% |
 
 ## Status
 
-The RTL is frozen at commit 495a295, and the outline with it (commit 01f4531).
-The base layout is signed off: sign-off run 7 gave `SIGNOFF PASS` in both
-modes at the three corners, with the grid fed only where the met5 straps meet
-the outline (`signoff/tda_power.toml`, generated by `scripts/power_sources.py`)
-and the SRAM inputs in the antenna check.
+The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531);
+the two ECOs are patches in `eco/` on that RTL. Each level passed every check in a whole sign-off
+run except for causes outside the design: run 8 of the base ran out of memory
+in the bench and mutant builds (both passed in run 8b), ECO 1's first whole run
+likewise (bench and mutants passed in a second run), and both ECO levels had no
+record row yet, since added. The release run gives the verdict of record.
 
-Closed: the specification and interface, the Murphi models, the reference
-model and testbench (nine runs, 9.1 s), constraints of both modes, synthesis
-and equivalence, the L floorplan with macro, pin and grid scripts, scan
-stitching, clock trees, routing, GDS, the whole sign-off in both modes at the
-three corners, the scan shift simulation, the four-state reset simulation and
-the ECO room figures.
+Closed:
+- Specification, interface, Murphi models, reference model and testbench (ten
+  runs in about 11 s, with a registered segmenter model and a queue fill run),
+  and a count saturation run (`make saturation`) that checks N, a pair count and
+  16-bit bins at their limits against the model.
+- Constraints of both modes, synthesis and equivalence, the L floorplan with
+  macro, pin and grid scripts, scan stitched by clock branch, clock trees,
+  routing, fill and GDS, rebuilt bit for bit from a clean checkout
+  (`runs/rebuild_1.rst`).
+- The cells that the layout adds, by step (`runs/layout_cells_1.rst`): the
+  shift-mode hold buffers that came from chains hopping between clock branches
+  were removed at their cause.
+- ECO 1 and ECO 2 as scripted edits of the routed database, 142 and 56 cells
+  added, none moved, SRAMs, clock tree and grid unchanged, each proved equal to
+  its patched RTL (`runs/eco_1.rst`, `runs/eco_2.rst`).
+- Hand-off views of the base and `tda_eco2` (`make handoff`, not committed): GDS,
+  LEF abstract with the L outline, Liberty at three corners, netlists with and
+  without supplies, SPEF, SDC and the pin table; the timing models agree with the
+  routed block within 4.7 ps at the slow corner (`make handoff-check`).
 
-Open:
-- Metal density rules were not run (sign-off runs them only on request).
-- The SRAM timing rests on the kit's typical view with a 10% derate, so the
-  SRAM paths are estimates.
-- Three mutants survive (a clock gate's scan enable stuck on, a bank read
-  enable stuck on, the clk reset released one edge early); no port-level test
-  tells them apart, and the bars are met with them.
-- Counts that saturate only after a million pixels (N, pair counts) are covered
-  by the arithmetic vectors alone.
-- The two functional ECOs and the hand-off views are not built yet.
-
+Open and limits:
+- The SRAMs have only a typical view in the kit. Their paths are timed on it at
+  every corner with a 10% derate, so every SRAM slack is an estimate, and the
+  SRAMs' power is the specification's 5 mW each plus what their view states.
+- Metal density rules were not run at block level. The block fills met1 to
+  met5, and the chip's density check covers it (integration notes, section 7).
+- One mutant survives in every revision: the descriptor clock gate's test
+  enable held on, which changes only power, and no port can tell it apart
+  (specification, verification section). A second, in the divider, is
+  equivalent by reasoning.
+- Neither ECO adds a register, so the ECO script's path for new flops (scan
+  flop on an existing clock leaf and chain) ran only on a variant outside the
+  project.
+- The saturation run is not one of the sign-off's bench runs (it takes 33 s), so
+  the coverage figures do not include it.
 
 ## Use
 
 The project needs the machine's EDA tools: synthesis, place and route,
-simulation and equivalence tools (which tool runs each step is in
-`tools/README.rst`), Verilator, OpenROAD, KLayout, Magic and Netgen, the sky130A
-kit under `$PDK_ROOT`, OpenROAD-flow-scripts under `$FLOW_HOME`, and the
-`signoff` command, which is the project's sign-off.
+simulation and equivalence tools (which tool runs each step, and their
+versions, are in `tools/README.rst`), Verilator, OpenROAD, KLayout, Magic and
+Netgen, the sky130A kit under `$PDK_ROOT`, OpenROAD-flow-scripts under
+`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
 | `make test` | Builds the testbench and runs every bench run (the project's test command) |
+| `make saturation` | Saturates N, a pair count and 16-bit bins over 1,030 lines, against the model |
 | `make synth` | Synthesizes the flat netlist into `build/tda/synth/` |
 | `make equivalence` | Proves the synthesized netlist equal to the RTL |
 | `make flow-place` | Floorplan, macros, pins, grid, scan swap and placement |
-| `make flow-check` | Holds the placed layout to the floorplan targets |
-| `make flow-final` | Clock trees, routing, fill and GDS |
-| `make checks` | Scan shift simulation, four-state reset simulation, ECO room figures |
+| `make flow-check`, `make check-placed` | Hold the placed layout to the floorplan, scan and constraint targets |
+| `make flow-final` | Clock trees, routing, fill and GDS of the base |
+| `make checks` | Scan shift simulation, four-state reset simulation, ECO room figures, each with its failing test |
+| `make eco-src`, `make eco-test` | Patched copies of both ECO revisions under `build/eco/`, and their benches on RTL |
+| `make eco-layout` | Each ECO as a scripted edit of the routed database before it |
+| `make eco-checks`, `make eco-equivalence` | Chain trace, frozen SRAM and grid check, scan and reset simulations, and equivalence of each ECO netlist with its patched RTL |
+| `make handoff REV=base` or `REV=tda_eco2`, `make handoff-check` | Hand-off views in `build/handoff/REV/` and the timing model check |
 | `make model` | The Murphi models of the event link and the bank pipeline (outside CI) |
-| `make signoff` | Rebuilds the block from a clean checkout to GDS and runs the sign-off and the checks |
+| `make signoff` | From a clean checkout: the base, both ECOs, the sign-off of each level, the own checks and the hand-off views |
 | `make ci` | What CI runs (`.ci/run`) |
 
-`build/` is a link to a folder outside the checkout in development; in a clean
-checkout it is an ordinary folder.
+A whole sign-off needs about 30 GB of memory and must run alone on the
+machine. `build/` is a link to a folder outside the checkout in development;
+in a clean checkout it is an ordinary folder.
 
 Runs are recorded in `runs/` (`runs/runs.csv` and one record for each run that
-decided something). Open items stand in `signoff/pending`, which holds the sign-off misses and, under keys without a colon, the project's own.
+decided something). Open items stand in `signoff/pending`, which holds the
+sign-off misses and, under keys without a colon, the project's own.
