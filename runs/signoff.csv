@@ -25,11 +25,13 @@ tda_eco1,bench_fill_event_cycles,1757
 tda_eco1,bench_lanes,2
 tda_eco1,bench_line_event_cycles,1757
 tda_eco1,cell_area_um2,489471
+tda_eco1,close_latency,145
 tda_eco1,core_area_um2,8.09858e+06
 tda_eco1,die_area_um2,8.21854e+06
 tda_eco1,excepted_endpoints,7542
 tda_eco1,exceptions,16
 tda_eco1,hold_slack_ns,0.098337
+tda_eco1,line_event_cycles,1757
 tda_eco1,max_delays_ns,32.5
 tda_eco1,period_ns,12.5
 tda_eco1,power_mw,125.888
@@ -43,11 +45,13 @@ tda_eco2,bench_fill_event_cycles,1757
 tda_eco2,bench_lanes,2
 tda_eco2,bench_line_event_cycles,1757
 tda_eco2,cell_area_um2,489801
+tda_eco2,close_latency,145
 tda_eco2,core_area_um2,8.09858e+06
 tda_eco2,die_area_um2,8.21854e+06
 tda_eco2,excepted_endpoints,7542
 tda_eco2,exceptions,16
 tda_eco2,hold_slack_ns,0.098337
+tda_eco2,line_event_cycles,1757
 tda_eco2,max_delays_ns,32.5
 tda_eco2,period_ns,12.5
 tda_eco2,power_mw,125.911
