@@ -154,13 +154,11 @@ Notch edge facing west      The straps of the arm
 The specification allows a static drop of 2% per rail, 36 mV at 1.80 V, with
 each SRAM taken as 5 mW. That limit holds from the chip's supply to every
 cell, so the chip's grid up to the feed points and the block's grid share it,
-since their drops add. Sign-off run 7 measured the block's share as 0.44%
-(7.9 mV) at 126 mW, fed only at the strap ends above (``signoff/tda_power.toml``,
-generated from the routed layout by ``scripts/power_sources.py``). The
-chip's grid may therefore drop at most 1.56% (28.1 mV) on each rail up to
-the feed points at that load. The layout of commit d4fbbee has the same feed
-points as run 7, and its drop has not been measured by a sign-off run of its
-own.
+since their drops add. The release run measured the block's share as
+0.44% (7.85 mV) at 125.9 mW in all three revisions, fed only at the strap
+ends above (``signoff/tda_power.toml``, generated from the routed layout by
+``scripts/power_sources.py``). The chip's grid may therefore drop at most
+1.56% (28.1 mV) on each rail up to the feed points at that load.
 
 7. Metal fill and density
 =========================
@@ -279,7 +277,7 @@ removes or moves a port, a pin or a supply strap.
 =========== ======================================================= ==========================
 Revision    Change at the ports                                     Awaits
 =========== ======================================================= ==========================
-Base        None                                                    Signed off (run 7)
+Base        None                                                    Signed off (release run)
 tda_eco1    The LBP fraction values on ``desc_data`` round to       The classifier retrained
             nearest, saturating at 255, instead of truncating       for it
 tda_eco2    As tda_eco1, and ``evt_ready`` falls at six held        The segmenter team's
