@@ -96,6 +96,13 @@ Open and limits:
   project.
 - The saturation run is not one of the sign-off's bench runs (it takes 33 s), so
   the coverage figures do not include it.
+- The second ECO's bench models a segmenter that answers `evt_ready` two cycles
+  late, but does not drive it into the start of a reset or bank clear, where
+  ready and the last two entries close together (integration notes, section 9).
+- `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
+  call make, and they copy and patch the checkout again.
+- Under the release bars nothing was reported open at the base; at both ECO
+  levels only the record rows named above.
 
 ## Use
 
