@@ -49,6 +49,22 @@ Coverage, lines / branches      99.68 / 98.23 99.68 / 98.23 99.68 / 98.23
 Line events, close latency      1,757, 145    1,757, 145    1,757, 145
 =============================== ============= ============= =============
 
+The release bars were then applied again at both ECO levels, by ``signoff
+run --release`` on a clone of commit 937d127 that read the release clone's
+layouts (the two commits differ only in ``runs/``). ``tda_eco2`` passed.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tda_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The same run of ``tda_eco1`` was killed by the machine for lack of memory
+(exit 137) while it ran beside ``tda_eco2``'s, after 12 checks had passed. A
+second run alone was started with too little time left in the session to
+finish, and was stopped, so ``tda_eco1`` has no verdict under the release
+bars with its record rows in place. Its release run above passed every
+other check.
+
 2. Own checks and hand-off
 ==========================
 

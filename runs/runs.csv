@@ -20,3 +20,4 @@ eco2_signoff_1,2026-12-23,32ecc7a,sign-off,0.705,0.000,0.098,0,0,489801,"tda_eco
 record_1,2026-12-23,c27bb34,sign-off,1.984,0.000,0.098,,,488704,"--only bench,size,placement,routing,slack,constrained,exceptions,power --record on tda, tda_eco1 and tda_eco2: the record gains both ECO levels and the queue fill figures"
 record_2,2026-12-23,b53132a,bench,,,,,,,"--only bench,size,placement,goals --record on tda_eco1 and tda_eco2: the goal figures close_latency and line_event_cycles gain their rows"
 release_1,2026-12-23,b53132a,sign-off,1.984,0.000,0.098,0,0,488704,"make signoff --release on a clean clone, 5790 s: tda SIGNOFF PASS, own checks and hand-off pass; tda_eco1 and tda_eco2 FAIL on record only (two goal figures without rows)"
+release_1b,2026-12-23,937d127,sign-off,0.705,0.000,0.098,0,0,489801,"signoff run --release on tda_eco2 with the release layouts: SIGNOFF PASS, 31 checks"
