@@ -60,10 +60,11 @@ layouts (the two commits differ only in ``runs/``). ``tda_eco2`` passed.
 
 The same run of ``tda_eco1`` was killed by the machine for lack of memory
 (exit 137) while it ran beside ``tda_eco2``'s, after 12 checks had passed. A
-second run alone was started with too little time left in the session to
-finish, and was stopped, so ``tda_eco1`` has no verdict under the release
-bars with its record rows in place. Its release run above passed every
-other check.
+second run alone passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS tda_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 2. Own checks and hand-off
 ==========================

@@ -21,3 +21,4 @@ record_1,2026-12-23,c27bb34,sign-off,1.984,0.000,0.098,,,488704,"--only bench,si
 record_2,2026-12-23,b53132a,bench,,,,,,,"--only bench,size,placement,goals --record on tda_eco1 and tda_eco2: the goal figures close_latency and line_event_cycles gain their rows"
 release_1,2026-12-23,b53132a,sign-off,1.984,0.000,0.098,0,0,488704,"make signoff --release on a clean clone, 5790 s: tda SIGNOFF PASS, own checks and hand-off pass; tda_eco1 and tda_eco2 FAIL on record only (two goal figures without rows)"
 release_1b,2026-12-23,937d127,sign-off,0.705,0.000,0.098,0,0,489801,"signoff run --release on tda_eco2 with the release layouts: SIGNOFF PASS, 31 checks"
+release_1c,2026-12-23,937d127,sign-off,1.759,0.000,0.098,0,0,489471,"signoff run --release on tda_eco1 alone with the release layouts: SIGNOFF PASS, 31 checks (a first run beside tda_eco2 was killed for memory)"

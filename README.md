@@ -26,11 +26,9 @@ release bars, with every own check passing. `tda_eco1` and `tda_eco2` passed
 30 checks each and failed only the record check, which found no row in
 `runs/signoff.csv` for two goal figures of theirs. Commit 937d127 adds those
 rows, written by `signoff --record`, and changes nothing else. On the release
-layouts with those rows, `signoff run --release` gave `SIGNOFF PASS` at
-`tda_eco2` (31 checks). The same run at `tda_eco1` was killed for lack of
-memory beside it, and its rerun did not finish in the time left, so
-`tda_eco1` is not signed off under the release bars; it passed every check but
-the record in the release run.
+layouts with those rows, `signoff run --release` gave `SIGNOFF PASS` at both
+`tda_eco1` and `tda_eco2` (31 checks each; the first run at `tda_eco1` was
+killed for lack of memory beside the other and was run again alone).
 
 ## Targets and results
 
@@ -62,10 +60,9 @@ revisions share the outline, the SRAM placement, the clock tree and the grid.
 ## Status
 
 The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531);
-the two ECOs are patches in `eco/` on that RTL. The base and `tda_eco2` are signed off
-under the release bars. `tda_eco1` passed every check of the design in the
-release run, but its record rows were missing there, and the release run
-with them in place did not finish.
+the two ECOs are patches in `eco/` on that RTL. All three levels are signed off under
+the release bars: the base by the release run, the two ECO levels by the
+release runs with their record rows in place.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -107,8 +104,8 @@ Open and limits:
   ready and the last two entries close together (integration notes, section 9).
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
-- Under the release bars nothing was reported open at the base or at
-  `tda_eco2`; at `tda_eco1` only the record rows named above, since added.
+- Under the release bars nothing was reported open at any level once the ECO
+  levels' record rows were in place.
 
 ## Use
 
