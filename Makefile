@@ -76,6 +76,7 @@ ci:
 	signoff run $(CONFIG) --early build/tda/flow/placed.def
 	$(MAKE) test
 	$(MAKE) eco-test
+	$(MAKE) grade-early
 
 # Grid feed points of the sign-off, generated from the routed layout
 power-sources: flow-final
@@ -85,24 +86,28 @@ power-sources: flow-final
 
 # From a clean checkout: the base to GDS and its sign-off, then each ECO as
 # an edit of the routed database before it, which reads that level's
-# sign-off parasitics, and its own sign-off, one level at a time. Then every
-# own check and the hand-off views of both revisions. Every step runs, and
+# sign-off parasitics, and its own sign-off, then the speed grade from its
+# own synthesis, one level at a time. Then every own check and the hand-off
+# views of the base, the second revision and the grade. Every step runs, and
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
 # options to each sign-off run (--release applies the release bars).
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = checks saturation flow-check check-placed eco-test eco-checks eco-equivalence
+SIGNOFF_CHECKS  = checks saturation flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
 
 signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \
-	for level in tda tda_eco1 tda_eco2; do \
-	  if [ $$level != tda ]; then $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level"; fi; \
+	for level in tda tda_eco1 tda_eco2 $(GRADE); do \
+	  case $$level in \
+	    tda_eco*)  $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
+	    $(GRADE))  $(MAKE) grade-layout || failed="$$failed grade-layout";; \
+	  esac; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	for revision in base tda_eco2; do \
+	for revision in base tda_eco2 $(GRADE); do \
 	  $(MAKE) handoff handoff-check REV=$$revision || failed="$$failed handoff-$$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \

@@ -17,9 +17,14 @@ source $::env(FLOW_PARASITICS)
 # Ideal clocks and placement estimates before the tree. After routing, the
 # stage report's extraction with propagated clocks, read ahead of the
 # constraints so that the port budgets start at the extracted mean arrival.
+# A sign-off run's extraction may be named instead (FLOW_SPEF).
 if {[string match 5_route* $stage]} {
   set ::clock_tree_built 1
-  read_spef $reports/${stage}_ss_100C_1v60.spef
+  if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+  } else {
+    read_spef $reports/${stage}_ss_100C_1v60.spef
+  }
   read_sdc $root/constraints/tda_func.sdc
 } elseif {$stage eq "4_cts"} {
   set ::clock_tree_built 1
@@ -108,8 +113,9 @@ foreach path $paths {
   }
 }
 
+set source [expr {[info exists ::env(FLOW_SPEF)] ? "sign-off extraction" : "flow"}]
 set report [open $reports/path_classes_$stage.rpt w]
-puts $report "Setup at ss_100C_1v60 by path class, $stage, endpoints within 1 ns of failing"
+puts $report "Setup at ss_100C_1v60 by path class, $stage ($source), endpoints within 1 ns of failing"
 puts $report ""
 puts $report [format "%-44s %10s %10s %10s" Class "Worst ns" Endpoints Failing]
 foreach class [lsort -command {apply {{a b} {
