@@ -77,8 +77,9 @@ Every class now meets the clock with sign-off's extraction:
 The placed report's 44 failing endpoints are all ``desc_ready`` paths into
 ``tda_desc_out``. After the tree's repair and routing their logic took
 1.46 ns from the port (1.78 ns in run 1), and they met with 0.274 ns. The tree
-came out 1.2 ns longer than in run 1 for the same settings. The tree builder
-reports that its clock gates are reached 3.05 ns before the last register
-(2.30 ns in run 1), and it balances the free branches to the gated ones.
-The longer tree costs the port paths part of their derate but left every
-class with slack.
+came out 1.2 ns longer than in run 1 for the same settings and about the
+same wire (129 mm against 128 mm). The tree builder's log gives a latency of
+4.15 to 4.26 ns before routing (3.06 to 3.11 ns in run 1), and reaches the
+clock gates 3.05 ns before the last register (2.30 ns). The cause was not
+traced. The longer tree costs the port paths part of their derate but left
+every class with slack.

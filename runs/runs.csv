@@ -22,3 +22,7 @@ record_2,2026-12-23,b53132a,bench,,,,,,,"--only bench,size,placement,goals --rec
 release_1,2026-12-23,b53132a,sign-off,1.984,0.000,0.098,0,0,488704,"make signoff --release on a clean clone, 5790 s: tda SIGNOFF PASS, own checks and hand-off pass; tda_eco1 and tda_eco2 FAIL on record only (two goal figures without rows)"
 release_1b,2026-12-23,937d127,sign-off,0.705,0.000,0.098,0,0,489801,"signoff run --release on tda_eco2 with the release layouts: SIGNOFF PASS, 31 checks"
 release_1c,2026-12-23,937d127,sign-off,1.759,0.000,0.098,0,0,489471,"signoff run --release on tda_eco1 alone with the release layouts: SIGNOFF PASS, 31 checks (a first run beside tda_eco2 was killed for memory)"
+grade_1,2026-12-23,b123077,sign-off,-0.070,-0.200,0.097,0,,491590,"100 MHz grade, first layout on the release floorplan: misses only the front queue's label paths (4 endpoints); flow -0.093; --only slack,electrical"
+grade_1_margin,2026-12-23,b123077,detailed route,-0.342,-1.249,0.127,0,,,"as grade 1 with a repair margin of 0.25 ns: clock insertion 1 ns longer, worse; not taken"
+grade_1_skew,2026-12-23,b123077,detailed route,-0.093,-0.299,0.101,0,,,"as grade 1 with a tree skew bound of 0.08 ns: the same tree; not taken"
+grade_2,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,,,"event queue restructured (20-queue.patch); every class meets; --only slack,electrical"
