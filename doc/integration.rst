@@ -83,7 +83,9 @@ The port budgets are measured from the mean clock arrival at the block's
 registers. The segmenter's ports have 5.0 ns outside the block in each
 direction, the descriptor link 6.8 ns and the ring 20 ns. The chip's clock
 tree must deliver clk to the segmenter's and the classifier's registers within
-those budgets of the mean arrival above, at every corner.
+those budgets of the mean arrival above, at every corner. The delivered
+constraints hold the budgets with that arrival added as a number
+(section 8.4).
 
 In the shift mode ``scan_en`` and ``test_mode`` are high and both clocks run
 at 50 ns from their ports. Chains 0 to 6 shift on clk and chain 7 on
@@ -177,9 +179,13 @@ reads the block's GDS with its fill, covers them.
 ``make handoff`` builds the views of the base revision into
 ``build/handoff/base``, and ``make handoff REV=tda_eco2`` those of the second
 ECO into ``build/handoff/tda_eco2``. Both start from the revision's final DEF
-and GDS, which make brings up to date first. ``make handoff-check`` compares the slow model with the routed block
-(section 8.2). The views are generated and are never committed. The files
-are the following.
+and GDS, which make brings up to date first, and from the parasitics of the
+revision's sign-off run (section 8.3). ``make handoff REV=tda_100`` builds the
+views of the 100 MHz grade from its own layout and its own constraints in the
+grade's patched copy. ``make handoff-check`` compares the slow model with the
+routed block (section 8.2) and the port slack of the delivered views with
+sign-off's (section 8.4). The views are generated and are never committed.
+The files are the following.
 
 =========================== =================================================================
 File                        Content
@@ -191,8 +197,8 @@ File                        Content
 ``tda.v``, ``tda_pg.v``     Final netlist with scan chains stitched, without and with supply
                             pins, physical cells left out
 ``tda_CORNER.spef``         Parasitics of the final layout at each corner
-``tda_func.sdc``,           Constraints of the func and shift modes
-``tda_shift.sdc``
+``tda_MODE_CORNER.sdc``     Stand-alone constraints of the func and shift modes at each
+                            corner, such as ``tda_func_ss_100C_1v60.sdc`` (section 8.4)
 ``tda_pins.csv``            Pin order by edge with places and layers
 ``manifest.txt``            Hashes and sizes of the inputs and views, and the checkout
 =========================== =================================================================
@@ -247,11 +253,13 @@ typical corners the same comparison gave 1.7 ps and 2.9 ps.
 8.3 Parasitics
 --------------
 
-By default the parasitics are the router's own extraction with the kit's
-rules of each corner (max, nom, min). ``HANDOFF_SIGNOFF`` names a sign-off
-run's folder instead, whose parasitics are then used when that run's report
-names the same final DEF. On the layout of sign-off run 7 the functional mode
-read as follows with each set of parasitics.
+The parasitics are those of the revision's sign-off run, in
+``build/signoff/LEVEL`` (``tda`` for the base) or the folder that
+``HANDOFF_SIGNOFF`` names, and make stops unless that run's report names the
+same final DEF. With ``HANDOFF_SIGNOFF`` empty the router's own extraction
+with the kit's rules of each corner (max, nom, min) is used instead, for trial
+views only. On the layout of sign-off run 7 the functional mode read as
+follows with each set of parasitics.
 
 =================== ======================== ======================== =========================
 Corner and check    Sign-off's parasitics    Router's extraction      Difference
@@ -263,8 +271,73 @@ ff hold slack       0.098 ns                 0.111 ns                 +13 ps
 =================== ======================== ======================== =========================
 
 The router's extraction is thus 13 ps optimistic on hold at the fast corner.
-Views built for the chip's sign-off should use sign-off's parasitics of the
-same layout.
+On the base layout of the release (final.def ee4daa43) views built from it
+missed sign-off's port slack by up to 0.35 ns at the slow corner (the
+recovery paths of ``rst_n`` in the shift mode), so such views fail the port
+slack check of section 8.4.
+
+8.4 Constraints
+---------------
+
+Each mode has one SDC for each corner, ``tda_func_CORNER.sdc`` and
+``tda_shift_CORNER.sdc``, because its port delays are numbers of the routed
+layout, and these differ by corner. A file must be used with the SPEF of its
+corner. Each is the project's SDC of that mode (``constraints/``, for the
+grade the patched copy's) in which only the port delays and the clock
+propagation differ, and its header names the source, the layout and the
+corner. The project's SDC counts each port budget from the clock arrival at
+the register nearest the mean, given as the reference pin of the delay. In
+the delivered files that arrival is resolved for the layout at each corner,
+so an input delay is the budget plus the arrival and an output delay the
+budget less it, with the late arrival for ``-max`` and the early one for
+``-min``, as sign-off's timer reads a reference pin. The clocks are
+propagated without condition, since the trees are built. The arrivals
+resolved for the base revision are the following, in ns. Those of
+``tda_eco2`` differ by at most 1 ps.
+
+=============== ========== =========== =============== ================
+Corner          clk late   clk early   ring_clk late   ring_clk early
+=============== ========== =========== =============== ================
+ss_100C_1v60    3.124      2.827       1.300           1.176
+tt_025C_1v80    1.773      1.604       0.732           0.662
+ff_n40C_1v95    1.208      1.093       0.500           0.452
+=============== ========== =========== =============== ================
+
+The port slack check of ``make handoff-check`` times the delivered views
+alone (``tda.v``, the SPEF and SDC of a corner, and the kit's Liberty of the
+cells and SRAMs) in OpenSTA, at every mode and corner that the revision's
+sign-off run judged. It compares each port's setup and hold slack with the
+slack that the run lists for the same paths in its timing facts
+(``timing/MODE/CORNER/sta.tsv``): the path to each output, and for an input
+every endpoint whose worst path in sign-off starts at that input. The tolerance is 50 ps, as for the models. A port, path or
+check that one side lacks fails. Its own test raises the ``-max`` input delay
+of ``desc_ready`` by 0.2 ns in a copy of the func SDC at the slow corner and
+requires the check to fail on that port's setup alone.
+
+Sign-off lists only the worst path of each endpoint. No endpoint's worst path
+starts at ``ring_in_data[0]`` to ``[2]`` and ``[4]`` to ``[7]``, nor for hold
+at ``ring_in_data[3]``, so for these inputs the worst slack of the endpoints
+that they reach is compared, which does not test their own delays. The hold
+checks of ``rst_n`` and ``ring_rst_n`` are false paths, and ``scan_en``,
+``test_mode`` and, in the func mode, ``scan_out`` are constant, so these are
+timed on neither side. The netlist leaves out the antenna diodes, whose pins
+sign-off's timing loads.
+
+The release layouts (base final.def ee4daa43, ``tda_eco2`` final.def
+0084eefd) were checked with the parasitics and timing facts of a sign-off run
+of the slack check on each. Every mode and corner passed, with 364 port
+figures at 183 ports in the func mode and 380 at 191 ports in the shift mode.
+The worst differences were the following, in ps, the same in both modes.
+
+=============== ============== ============== ==============
+Revision        ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+=============== ============== ============== ==============
+Base            -4.4           -2.3           -1.5
+tda_eco2        -4.6           -2.4           -1.5
+=============== ============== ============== ==============
+
+The edited SDC failed the check at ``desc_ready`` setup alone, by 200 ps,
+in both revisions.
 
 9. Revisions
 ============
