@@ -654,8 +654,12 @@ register.
 12.4 Ports
 ----------
 
-Every input is registered at its pin and every output is driven from a
-register at its pin, because the die is about 2.9 mm across. The budgets
+Pixel and ring inputs are registered at their pins and every output is
+driven from a register at its pin, because the die is about 2.9 mm across.
+Two kinds of input reach further in their own cycle. The event fields pass
+the busy test into the queue's entries, count, ready and room, and
+``desc_ready`` selects the load of the output registers and the skid
+register of ``tda_desc_out``, which stands at the south pins. The budgets
 outside are the specification's, measured from the mean clock arrival at the
 registers, and leave the times below inside the block.
 
@@ -1012,17 +1016,44 @@ runs on the flat netlists), and sign-off simulates the clock gate cell with
 the kit's own model, so no check of the project can see the gated clock. The
 mutant stays a survivor.
 
-Survivor 100 (control logic) holds ``estimate >= limit_one`` at 0 in the logic
-of the divider's ``digit_two`` alone. The selection then falls through to
-``estimate < limit_minus``, which is false wherever ``estimate >= limit_one``
-is true, since ``limit_minus`` lies below ``limit_one`` in every divisor
-interval. ``digit_two`` therefore never differs, and the mutant is equivalent,
-though sign-off counted it as a survivor.
+Mutant 100 lies in control logic. Sign-off names it as below (in an ECO
+revision the path starts at the patched copy).
+
+.. code-block:: text
+
+   rtl/tda_divider.sv:119: 'estimate >= limit_one' stuck at 0 as the condition
+   of 'digit_one = 1'b1;', in the logic of u_descriptor.u_divider.digit_two
+
+The change lies in the selection logic of ``digit_two`` alone, and
+``digit_one`` and ``digit_negative`` keep their own logic. Without it,
+``digit_two`` is 1 where ``estimate >= limit_two``, or where
+``estimate < limit_one`` and ``estimate < limit_minus``. With it, the branch
+of ``estimate >= limit_one`` is never taken in that logic, so ``digit_two`` is
+1 where ``estimate >= limit_two`` or ``estimate < limit_minus``. The two can
+differ only for an estimate with ``limit_one <= estimate < limit_minus``. The
+comparisons are signed on 7 bits, and every entry of the divider's threshold
+table, the default entry included, has ``limit_minus`` (-24 to -13) below
+``limit_one`` (4 to 8), so no estimate lies in that range. ``digit_two`` is
+therefore the same function of ``estimate`` and ``interval`` with and without
+the change, whatever the remainder and divisor registers hold, reset or not.
+Every register's next value and every output are unchanged in every cycle
+under any input sequence, so the mutant is equivalent and no test can catch
+it.
+
+Sign-off replaces a mutant that it proves equivalent by the next one drawn,
+and counts one whose proofs are cut off as a survivor. Its proof of mutant 100
+needs about as much CPU time as sign-off allows it, and the time varies from
+run to run on the same inputs, so the verdict changes between runs of the same
+design and draw (run record Mutants run 1). Where the proof finishes, mutant
+114 is drawn in its place and caught, and the control-logic figure is 20 of
+20. Where it is cut off, the figure is 19 of 20. Both meet the bar of 14 of
+20. In the second ECO revision the proof finished well within its limit in
+every run.
 
 The mutants check run with the testbench of section 14.1 (``signoff run
 --only bench,mutants,coverage`` on the RTL frozen at commit 495a295) gave the
-figures below. Its draw held mutants 12, 14 and 17 again. Mutant 100 was not
-among the survivors of sign-off run 7.
+figures below. Its draw held mutants 12, 14 and 17 again. Mutant 100 was left
+a survivor there, and was proved equivalent in sign-off run 7.
 
 =============================== ============= ===========================================
 Item                            Bar           Result
@@ -1036,3 +1067,164 @@ Coverage, branches              90%           98.23%
 Among the ten branches left uncovered are the saturation of N by a pixel and
 the limit of the header's 0-degree pair count. Only ``test=saturation`` reaches
 them, and that run is not among those that sign-off counts.
+
+15. Speed grade tda_100
+=======================
+
+15.1 Definition
+---------------
+
+The grade ``tda_100`` runs ``clk`` at 100 MHz (10.0 ns) at the slow corner,
+with the same corners, derates and uncertainties as release 1.0. Its
+function is that of the second ECO revision. Everything else in this
+specification holds for it unchanged: the outline and its die area, the pin
+sides and order, ``ring_clk`` at 20 MHz, scan shift at 20 MHz, the port
+budgets in nanoseconds, the routing layers, the 2% drop with 5 mW a SRAM,
+2,080 cycles for one line's events and 180 cycles for a close. Every port
+keeps its cycle behavior, so the grade passes the second revision's bench
+runs at a 10 ns period.
+
+The grade is built from a copy of the checkout with the ECO patches and the
+grade's own patches below, and is laid out from synthesis.
+
+=================================== ==========================================================
+Patch                               Change
+=================================== ==========================================================
+``eco/tda_100/10-clock.patch``      ``clk`` period of 10.0 ns in func, once in the SDC and once
+                                    for the bench
+``eco/tda_100/20-queue.patch``      Event queue: the busy look-up over the decoded label, and
+                                    the count, ready and room for both outcomes of the push,
+                                    selected by the push last (section 15.3)
+=================================== ==========================================================
+
+15.2 Budgets at 10 ns
+---------------------
+
+The budgets below follow from the 10.0 ns period with the derates and
+uncertainties of section 12.1. The clock-to-output and setup times are
+those of a scan flop with reset at the slow corner (about 0.75 ns and
+0.35 to 0.66 ns).
+
+================================= ======================================================
+Path                              Time for logic and wire (estimate)
+================================= ======================================================
+Register to register              (10.0 - 0.35) / 1.05 - 1.1 = 8.1 ns, and 7.4 ns where
+                                  launch and capture part at the trunk
+Segmenter inputs (5.0 ns)         3.7 ns, since the capture register takes its early
+                                  edge below the mean arrival that the budget starts from
+``desc_ready`` (6.8 ns)           1.9 ns for its buffer tree and the load select of the
+                                  66 output registers and the skid register
+Descriptor outputs (6.8 ns)       2.85 ns for clock-to-output and wire, from registers
+                                  at the south pins
+Ring ports (20 ns, ``ring_clk``)  as in section 12.4
+================================= ======================================================
+
+A stage therefore carries about 6 ns of logic and the rest is wire. At 12.5
+ns the segmenter inputs had 6.2 ns. The input rule of section 12.4 does not
+hold for ``desc_ready``, which enables the output registers in its own cycle,
+nor for the event labels, which reach the queue's count through the busy
+test.
+
+The classes of paths with least slack at 80 MHz were read at the grade's
+first placement and after routing, with sign-off's extraction. The table
+gives the routed grade (grade run 2, ``runs/grade_2.rst``).
+
+=================================== ============ ==========================================
+Class                               Setup, ss    Where
+=================================== ============ ==========================================
+``desc_ready`` enable tree          0.274 ns     Port to ``tda_desc_out`` registers
+Event queue ready and count         0.389 ns     Segmenter labels through the busy test
+Descriptor unit, internal           0.419 ns     Lanes and accumulators
+Bank update loops (six banks)       0.804 ns     Forwarding mux and saturating add
+Descriptor outputs                  0.833 ns     ``tda_desc_out`` to the south pins
+Pair-count accumulators             0.835 ns     22-bit add in the lanes
+Rounding of ECO 1                   0.868 ns     Normalizer's rounding and limit
+SRAM read and write paths           over 1 ns
+Crossings and resets                over 1 ns
+=================================== ============ ==========================================
+
+The bank update loop and the pair-count accumulator met the period as they
+stand, so neither the carry-select bank adder nor the split pair count of
+the plan was needed, and the traps that the review names for them (R25, R26)
+do not arise. ``test=hazards`` and ``make saturation`` still pass on the
+grade.
+
+15.3 Event queue
+----------------
+
+At the first routed layout the only misses were the front queue's paths
+from the label fields (``front_evt_a``) through the look-up ``busy_q[evt_a]``,
+two four-input multiplexers of 1.1 ns each at the slow corner, and the push
+into the held count, ``empty``, ``room_q`` and ``ready_q``, by 0.070 ns at
+sign-off (grade run 1, ``runs/grade_1.rst``). In the grade the labels are
+decoded and the look-up is an AND-OR over the decoded label. The held
+count, ``empty``, ready and room are formed for both outcomes of the push
+from the registered count, the mode and the pop, and the push selects
+between them last. The registers and their next-state functions are those
+of the second revision, and the synthesized netlist was proved equal to the
+second revision's RTL. The busy test is still made in the transfer cycle
+from the event's own labels, not registered, so ready falls in the cycle
+after the sixth held event, two further events are taken, and a segmenter
+that sees ready two cycles late offers no ninth event (review R24,
+``test=queue_fill``).
+
+15.4 Floorplan and clock tree as built
+--------------------------------------
+
+The grade keeps release 1.0's outline, pins, macro places and grid, since
+the data flow of section 10 is the same. Its cells were placed anew. The
+``clk`` tree is built by the same step and skew bound, and the table gives
+its insertion delay and skew at each corner after routing (grade run 2).
+
+=============== =========================== ======== ============================= ========
+Corner          clk insertion, registers    clk skew clk insertion, SRAM pins      ring_clk
+                and SRAMs (ns)              (ns)     (ns)                          skew (ns)
+=============== =========================== ======== ============================= ========
+ss, 1.60 V,     3.904 to 4.604              0.290    3.927 to 4.604                0.028
+100 C
+tt, 1.80 V,     2.165 to 2.525              0.133    2.174 to 2.525                0.015
+25 C
+ff, 1.95 V,     1.439 to 1.685              0.094    1.454 to 1.682                0.011
+-40 C
+=============== =========================== ======== ============================= ========
+
+The grade's tree is about 1.2 ns longer at the slow corner than release
+1.0's and than the grade's first layout, with the same settings and a
+similar wire length (129 mm). The cause was not traced. The longer tree
+costs the port paths part of their derate, and every class still meets. No
+useful skew is used.
+
+15.5 Power and drop
+-------------------
+
+Sign-off's power check on the grade's routed layout, with the activity of
+``test=workload`` at 10 ns and the typical corner (grade run 3,
+``runs/grade_3.rst``), gave the figures below. The SRAMs count at what their
+view states plus the specification's 5 mW each, so both figures are
+estimates.
+
+=============================== ================ ================
+Figure                          Base, 80 MHz     tda_100
+=============================== ================ ================
+Total power                     125.9 mW         144.9 mW
+SRAM power                      88.7 mW          98.3 mW
+Clock network                   12.4 mW          15.5 mW
+Static drop, VDD / VSS          0.42% / 0.44%    0.48% / 0.50%
+=============================== ================ ================
+
+The worst point is the same SRAM, ``u_rear_bank_p90``. The grade takes 0.50%
+of the 2% that the block and the chip's grid share (section 11.2), which
+leaves 1.50% (27.0 mV) to the chip's grid for this grade.
+
+15.6 Differences from release 1.0
+---------------------------------
+
+=================================== ========================= =========================
+Item                                tda_eco2 (release 1.0)    tda_100
+=================================== ========================= =========================
+``clk`` period in func              12.5 ns                   10.0 ns
+Event queue logic                   look-up by multiplexer    decoded look-up, push
+                                                              selects last
+Layout                              ECO of the base           own synthesis and layout
+Outline, pins, macros, grid         as the base               unchanged
+=================================== ========================= =========================
