@@ -26,3 +26,5 @@ grade_1,2026-12-23,b123077,sign-off,-0.070,-0.200,0.097,0,,491590,"100 MHz grade
 grade_1_margin,2026-12-23,b123077,detailed route,-0.342,-1.249,0.127,0,,,"as grade 1 with a repair margin of 0.25 ns: clock insertion 1 ns longer, worse; not taken"
 grade_1_skew,2026-12-23,b123077,detailed route,-0.093,-0.299,0.101,0,,,"as grade 1 with a tree skew bound of 0.08 ns: the same tree; not taken"
 grade_2,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,,,"event queue restructured (20-queue.patch); every class meets; --only slack,electrical"
+grade_3,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,0,496755,"whole sign-off of the grade: 29 checks pass; FAIL on record only (no row for tda_100); power 144.9 mW, drop 0.50%"
+grade_3_record,2026-12-23,7f185c4,sign-off,0.274,0.000,0.089,,,496755,"--only bench,size,placement,routing,slack,constrained,exceptions,power,goals,sdc,crossings --record on the same final DEF: the record gains tda_100"
