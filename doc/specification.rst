@@ -1047,8 +1047,8 @@ run to run on the same inputs, so the verdict changes between runs of the same
 design and draw (run record Mutants run 1). Where the proof finishes, mutant
 114 is drawn in its place and caught, and the control-logic figure is 20 of
 20. Where it is cut off, the figure is 19 of 20. Both meet the bar of 14 of
-20. In the second ECO revision the proof finished well within its limit in
-every run.
+20. In the second ECO revision a shorter proof of the same mutant finishes
+well within its own limit, and every recorded run gave 20 of 20.
 
 The mutants check run with the testbench of section 14.1 (``signoff run
 --only bench,mutants,coverage`` on the RTL frozen at commit 495a295) gave the

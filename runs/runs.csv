@@ -28,3 +28,4 @@ grade_1_skew,2026-12-23,b123077,detailed route,-0.093,-0.299,0.101,0,,,"as grade
 grade_2,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,,,"event queue restructured (20-queue.patch); every class meets; --only slack,electrical"
 grade_3,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,0,496755,"whole sign-off of the grade: 29 checks pass; FAIL on record only (no row for tda_100); power 144.9 mW, drop 0.50%"
 grade_3_record,2026-12-23,7f185c4,sign-off,0.274,0.000,0.089,,,496755,"--only bench,size,placement,routing,slack,constrained,exceptions,power,goals,sdc,crossings --record on the same final DEF: the record gains tda_100"
+mutants_1,2026-12-23,55169ab,mutants,,,,,,,"five --only mutants runs (tda x2, tda_eco1 x2, tda_eco2): mutant 100 is proved equivalent or left a survivor by a CPU limit, so control is 19 or 20 of 20 at tda and tda_eco1"

@@ -54,7 +54,7 @@ revisions share the outline, the SRAM placement, the clock tree and the grid.
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged |
 | Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) |
 | DRC, LVS, antennas, router | clean | clean | clean | clean |
-| Mutants | 85% all, 70% control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% |
 
 ## Status
@@ -92,8 +92,14 @@ Open and limits:
   met5, and the chip's density check covers it (integration notes, section 7).
 - One mutant survives in every revision: the descriptor clock gate's test
   enable held on, which changes only power, and no port can tell it apart
-  (specification, verification section). A second, in the divider, is
-  equivalent by reasoning.
+  (specification, verification section). Mutant 100, in the divider's digit
+  selection, is equivalent by reasoning (same section). Sign-off's proof of it
+  needs about the CPU time that sign-off allows, which varies from run to run,
+  so at `tda` and `tda_eco1` some runs prove it and draw a mutant that the
+  testbench catches (20 of 20 in control logic) and others leave it a
+  survivor (19 of 20), on the same design and draw. Release run 1 gave 19 of
+  20 at `tda` and 20 of 20 at `tda_eco1`, and the release run of commit
+  55169ab the reverse (`runs/mutants_1.rst`).
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
   project.
