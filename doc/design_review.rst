@@ -207,3 +207,65 @@ straps; the run with the feed points at the outline is recorded separately.
        clears the view's banks and label counts before counting starts at
        the third line start.
      - ``test=ring`` with a disable and enable across open labels, in place.
+
+3. Speed grade
+==============
+
+The plan's section for the 100 MHz grade was reviewed the same way, against
+the requirements and the run records of release 1.0, with the budgets
+recomputed at 10 ns. Later changes of the grade's RTL went through the same
+review. The table below lists the findings and the run that covers each.
+
+.. list-table:: Review findings of the speed grade
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R22. The register-to-register room was overstated
+     - (9.65 ns / 1.05) less 1.1 ns of clock-to-output and setup leaves
+       8.1 ns, and a path whose launch and capture part at the trunk loses
+       0.76 ns more. A stage of 8 ns of logic and 1.5 ns of wire meets 80 MHz
+       by 1.0 ns and misses 100 MHz by 1.4 ns.
+     - Minor
+     - The plan states 8.1 and 7.4 ns and about 6 ns of logic a stage.
+     - The grade's first placed timing by path class (grade run 1): every
+       register class met.
+   * - R23. The input room was overstated and ``desc_ready`` was missed
+     - The ready path of release 1.0 had 6.21 ns at 80 MHz against a nominal
+       7.15 ns, so the notch inputs have 3.7 ns at 10 ns. ``desc_ready``
+       enables about 133 registers in its own cycle and has about 1.9 ns.
+     - Serious
+     - The budgets are 3.7 and 1.9 ns, ``tda_desc_out`` stands at the south
+       pins, and the input rule of the specification's port budgets is
+       corrected.
+     - Sign-off slack of the grade with the ``desc_ready`` and queue classes
+       tabled (grade runs 1 to 3): 0.274 and 0.389 ns.
+   * - R24. Registering the busy test breaks the locked cycle behavior
+     - Six events held after a free close in cycle t. A ready known only at
+       t+2 lets a segmenter that sees ready two cycles late offer a ninth
+       event at t+3, which is lost.
+     - Serious
+     - The busy test stays in the transfer cycle, formed from registered
+       state and selected by the port's labels.
+     - ``test=queue_fill`` with a segmenter latency of two, on the grade
+       (grade run 3).
+   * - R25. A pixel incrementer does not shorten the bank loop
+     - For a merge the addend is B's word, so the general 16-bit add stays in
+       the one-cycle loop.
+     - Minor
+     - A carry-select or prefix adder with saturation on both halves, if the
+       loop misses. It met with 0.804 ns, so the adder is unchanged.
+     - ``test=hazards`` and sign-off slack of the grade (grade run 3).
+   * - R26. A pair count split with a registered carry divides by the wrong
+       count
+     - A low part of 0xFFF0 plus a last value of 0x0020 reaches the divisor
+       as 0x00010 instead of 0x10010 one cycle after the last accumulation.
+     - Serious
+     - Any pending carry is added where the count is read. The accumulator
+       met with 0.835 ns, so it is not split.
+     - ``make saturation`` and ``test=hazards`` on the grade (grade runs 2
+       and 3).

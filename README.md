@@ -8,12 +8,13 @@ eleven-beat descriptor of each closed object to the classifier. Ten SRAM macros
 sit in an L-shaped outline with the segmenter in the northeast notch. Two
 functional ECOs follow the signed-off base: `tda_eco1` rounds the LBP fractions
 to nearest, and `tda_eco2` adds to it an event ready that falls at six of eight
-queue entries.
+queue entries. A speed grade, `tda_100`, has `tda_eco2`'s function with `clk`
+at 100 MHz in the same outline, laid out anew from synthesis.
 
 ![Routed layout](doc/images/routed.png)
 
 The specification is in `doc/`: `specification.rst` (units, pipelines,
-floorplan, clocks, power grid, budgets and verification), `interface.rst`
+floorplan, clocks, power grid, budgets, verification and the speed grade), `interface.rst`
 (ports, registers, descriptor format, pin order), `integration.rst` (for the
 chip team, with the hand-off views) and `design_review.rst`.
 
@@ -32,30 +33,36 @@ killed for lack of memory beside the other and was run again alone).
 
 ## Targets and results
 
-Figures come from the release run on the clean clone of commit b53132a
-(`runs/release_1.rst`), unless the row names another run. The three
-revisions share the outline, the SRAM placement, the clock tree and the grid.
+Figures of the base and the ECO revisions come from release run 1 on the
+clean clone of commit b53132a (`runs/release_1.rst`), unless the row names
+another run. Those three revisions share the outline, the SRAM placement, the
+clock tree and the grid. The `tda_100` column comes from the grade's whole
+sign-off run on its routed layout (grade run 3, commit 4528a40, final DEF
+df72ad3d, `runs/grade_3.rst`), which passed every check but the record; the
+record row was added at commit 9a20523. `tda_100` keeps the outline, pins,
+macros and grid, with its own cells and clock tree.
 
-| Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` |
-|---|---|---|---|---|
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns, slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns |
-| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns |
-| Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 |
-| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 |
-| Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 |
-| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns |
-| Slew, capacitance, fanout | Liberty and SDC | met | met | met |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% |
-| Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same |
-| Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged |
-| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 |
-| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved |
-| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged |
-| Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) |
-| DRC, LVS, antennas, router | clean | clean | clean | clean |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% |
+| Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` |
+|---|---|---|---|---|---|
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (`tda_100`: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.274 ns |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | met (45 of 45 slack items) |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.089 ns |
+| Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 |
+| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 |
+| Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.111 ns |
+| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.50% |
+| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 144.9 mW |
+| Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same |
+| Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged |
+| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,828 (32,228 synthesized) |
+| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | |
+| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid |
+| Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s) |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% |
 
 ## Status
 
