@@ -269,3 +269,23 @@ review. The table below lists the findings and the run that covers each.
        met with 0.835 ns, so it is not split.
      - ``make saturation`` and ``test=hazards`` on the grade (grade runs 2
        and 3).
+   * - R27. Event queue restructured for the grade
+     - Grade run 1 missed setup at sign-off by 0.070 ns, only on paths from
+       ``front_evt_a`` through the look-up ``busy_q[evt_a]`` (two mux4
+       cells) and the push into the front queue's count, ``empty``,
+       ``room_q`` and ``ready_q``. The review of the change worked busy and
+       free labels, merges of a label into itself, six to eight events held
+       with a pop in the transfer cycle, mode changes with events held, reset
+       and the R24 case, in lockstep against the second revision's queue for
+       5.7 million random cycles, and found no failing case.
+     - None found
+     - The labels are decoded and the look-up is an AND-OR. The count,
+       ``empty``, ready and room are formed for both outcomes of the push
+       from registered state and the pop, and the push selects last. The
+       127 register bits and every next-state function are unchanged, and the
+       busy test stays in the transfer cycle.
+     - Every bench run on the grade's RTL, ``test=queue_fill`` with a
+       segmenter latency of two among them, which fails when ready is formed
+       a cycle late. The queue module proved equal register by register to
+       the second revision's, and the grade's netlist proved equal to the
+       second revision's RTL (grade run 2).

@@ -115,6 +115,12 @@ Open and limits:
 - The second ECO's bench models a segmenter that answers `evt_ready` two cycles
   late, but does not drive it into the start of a reset or bank clear, where
   ready and the last two entries close together (integration notes, section 9).
+- In the first cycle after a view's bank clear ends, the event queue's room
+  is still the one formed in the refuse state, so an offer in that cycle is
+  not taken even with fewer than eight events held. The interface
+  specification does not state that cycle. It was found by reading the RTL
+  in the review of the grade's queue (design review, R27), is the same in
+  every revision, and is not tested at the ports.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level once the ECO
