@@ -386,3 +386,42 @@ and discarded. During a clk domain reset and the bank clear that follows it,
 events closes together with ``evt_ready`` when a reset or a bank clear
 starts, so events offered in the two cycles after that fall are not taken.
 The segmenter must offer them again once ``evt_ready`` rises.
+
+10. Speed grade tda_100
+=======================
+
+The grade ``tda_100`` has the function of ``tda_eco2`` with ``clk`` at
+100 MHz (10.0 ns) in the func mode. Its outline, pins and their order, SRAM
+places, supply straps and feed points are those of the other revisions, so
+the same abstract outline and the same chip grid serve it. Its cells and its
+clock tree were laid out anew, so its views come from its own layout
+(``make handoff REV=tda_100``, into ``build/handoff/tda_100``). The port
+budgets in ns are unchanged, and a segmenter of ``tda_eco2``'s latency
+(section 9) serves it. ``ring_clk`` and the shift mode are unchanged.
+
+The grade's clock tree is longer than the other revisions'. Its insertion
+delays are given below, rising edge, in ns, from the clock report of grade
+run 2 (``runs/grade_2.rst``).
+
+=============== ========== ======== ========= ================== ==============
+Corner          clk        clk      clk       clk at SRAM pins   ring_clk
+                earliest   mean     latest    latest             mean
+=============== ========== ======== ========= ================== ==============
+ss_100C_1v60    3.904      4.413    4.547     4.604              1.605
+tt_025C_1v80    2.165      2.446    2.513     2.525              0.898
+ff_n40C_1v95    1.439      1.639    1.685     1.682              0.604
+=============== ========== ======== ========= ================== ==============
+
+The chip's tree must deliver ``clk`` to the segmenter's and the classifier's
+registers within the budgets of section 3 of this mean arrival. The delivered
+SDCs of the grade resolve the arrival at the slow corner as 4.466 ns late and
+4.041 ns early (``clk``) and 1.586 and 1.435 ns (``ring_clk``). The port
+slack check of the grade's views passed at every mode and corner, with the
+worst difference 4.2 ps at the slow corner, and the model check at 6.0 ps,
+on the grade's layout (final.def df72ad3d) with the parasitics of its whole
+sign-off run.
+
+The grade draws 144.9 mW with the workload at 10 ns, and its own grid drops
+0.50% (8.93 mV), at the same SRAM as the other revisions. The chip's grid may
+therefore drop at most 1.50% (27.0 mV) on each rail up to the feed points
+for this grade.
