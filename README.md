@@ -20,6 +20,13 @@ chip team, with the hand-off views) and `design_review.rst`.
 
 ## Release
 
+Release 1.1 adds the 100 MHz grade `tda_100`. Its candidate is commit
+037504b, on a clean clone of which one `make signoff SIGNOFF_FLAGS="--release
+-j 6"` was started to rebuild and sign off all four levels (release run 2,
+`runs/release_2.rst`). Until that record lands, the grade's figures come from
+its whole sign-off run on the same layout (grade run 3), which passed every
+check but the record, whose row was then added by `signoff --record`.
+
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
 5,790 s (`runs/release_1.rst`). The base `tda` gave `SIGNOFF PASS` under the
@@ -67,9 +74,10 @@ macros and grid, with its own cells and clock tree.
 ## Status
 
 The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531);
-the two ECOs are patches in `eco/` on that RTL. All three levels are signed off under
-the release bars: the base by the release run, the two ECO levels by the
-release runs with their record rows in place.
+the two ECOs and the speed grade are patches in `eco/` on that RTL. The base
+and both ECO levels are signed off under the release bars (release 1.0). The
+grade passed a whole sign-off but the record check on its layout, and the
+record then gained its row.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -86,10 +94,20 @@ Closed:
 - ECO 1 and ECO 2 as scripted edits of the routed database, 142 and 56 cells
   added, none moved, SRAMs, clock tree and grid unchanged, each proved equal to
   its patched RTL (`runs/eco_1.rst`, `runs/eco_2.rst`).
-- Hand-off views of the base and `tda_eco2` (`make handoff`, not committed): GDS,
-  LEF abstract with the L outline, Liberty at three corners, netlists with and
-  without supplies, SPEF, SDC and the pin table; the timing models agree with the
-  routed block within 4.7 ps at the slow corner (`make handoff-check`).
+- Hand-off views of the base, `tda_eco2` and `tda_100` (`make handoff`, not
+  committed): GDS, LEF abstract with the L outline, Liberty at three corners,
+  netlists with and without supplies, SPEF, stand-alone SDCs for each mode and
+  corner, and the pin table. The timing models agree with the routed block
+  within 6.0 ps, and a timer session on the delivered views alone gives every
+  port's slack within 4.6 ps of sign-off's (`make handoff-check`, integration
+  notes, sections 8.4 and 10).
+- The speed grade `tda_100` (`clk` at 10.0 ns): a patched copy of `tda_eco2`
+  synthesized and laid out on the same floorplan, with the event queue's ready
+  logic restructured (design review R27). Path classes at placement and after
+  routing, and the settings tried and not taken, are in `runs/grade_1.rst` to
+  `runs/grade_3.rst`; setup +0.274 ns, hold +0.089 ns at sign-off.
+- Mutant figures: why control logic reads 19 or 20 of 20 from run to run
+  (`runs/mutants_1.rst`).
 
 Open and limits:
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
@@ -147,9 +165,10 @@ Netgen, the sky130A kit under `$PDK_ROOT`, OpenROAD-flow-scripts under
 | `make eco-src`, `make eco-test` | Patched copies of both ECO revisions under `build/eco/`, and their benches on RTL |
 | `make eco-layout` | Each ECO as a scripted edit of the routed database before it |
 | `make eco-checks`, `make eco-equivalence` | Chain trace, frozen SRAM and grid check, scan and reset simulations, and equivalence of each ECO netlist with its patched RTL |
-| `make handoff REV=base` or `REV=tda_eco2`, `make handoff-check` | Hand-off views in `build/handoff/REV/` and the timing model check |
+| `make grade-layout`, `make grade-checks`, `make grade-early` | The speed grade's synthesis and layout in its patched copy, its own checks, and the early sign-off of its placement |
+| `make handoff REV=base`, `REV=tda_eco2` or `REV=tda_100`, `make handoff-check` | Hand-off views in `build/handoff/REV/`, the timing model check and the port slack check of the delivered views |
 | `make model` | The Murphi models of the event link and the bank pipeline (outside CI) |
-| `make signoff` | From a clean checkout: the base, both ECOs, the sign-off of each level, the own checks and the hand-off views |
+| `make signoff` | From a clean checkout: the base, both ECOs, the grade, the sign-off of each level, the own checks and the hand-off views |
 | `make ci` | What CI runs (`.ci/run`) |
 
 A whole sign-off needs about 30 GB of memory and must run alone on the
