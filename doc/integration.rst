@@ -385,7 +385,9 @@ and discarded. During a clk domain reset and the bank clear that follows it,
 ``evt_ready`` is low. In ``tda_eco2`` the room for the seventh and eighth
 events closes together with ``evt_ready`` when a reset or a bank clear
 starts, so events offered in the two cycles after that fall are not taken.
-The segmenter must offer them again once ``evt_ready`` rises.
+The segmenter must offer them again once ``evt_ready`` rises. The second
+revision's ``test=late_segmenter`` drives a segmenter of latency 2 into both
+starts, around the last offers (specification, section 14.3).
 
 10. Speed grade tda_100
 =======================

@@ -959,6 +959,42 @@ latency 2 room for its two further events. Its testbench must run
 ``test=queue_fill`` at ``+segmenter_latency=2`` and count a transfer by that
 revision's rule, which the monitor of the event links gives in one place.
 
+In the second ECO revision ready and the room for the last two entries close
+together when a ``clk`` reset or a bank clear starts (integration notes,
+section 9). ``test=late_segmenter``, added to that revision's bench by its
+patch ``eco/tda_eco2/32-late-segmenter.patch`` (a new bench file and one
+hunk that calls it, so that the locked bench stays as it is), drives a
+segmenter that offers an event only where it saw ``evt_ready`` high two edges
+earlier, keeps offering into a reset, and offers again every event that was
+not transferred once ``evt_ready`` is back.
+
+- Resets: after a lead merge, six, seven and eight closes are offered in
+  consecutive cycles in both views, and ``rst_n`` falls at each edge from
+  four before to three after the last offer (at two points in the cycle), and
+  once without a reset. With eight held, one more offer ignores ``evt_ready``.
+- Bank clears: both views are disabled and then enabled while closes are
+  offered from four edges before to two after the clear's first low
+  ``evt_ready``; every position from three before to one after must be
+  reached. The enable crosses to ``clk`` in a handshake that repeats on its
+  own, so that edge follows the enable frame by a varying number of cycles
+  (7 at 12.5 ns; 3, 8 or 13 at 10.0 ns, within the 250 ns of the interface
+  specification, section 5.3). The run expects the delay of the clear before
+  and tries a missed position again, up to 24 times. Its first form expected
+  the first clear's delay at every clear, and at 10.0 ns it failed with 14
+  faults of its own stimulus (a clear 13 cycles after the frame where 3 were
+  expected); no check of the design failed in that run.
+
+Beyond the monitor and the scoreboard, the run checks that ``evt_ready``,
+``evt_busy`` and ``desc_valid`` are low in a reset that it asserts, that
+``evt_ready`` follows the held events (high below six) while a window is open,
+and at every reset and clear that no transferred event is lost or applied
+twice, by the snapshot of each view's counts against the scoreboard. On the
+RTL of ``tda_eco2`` (12.5 ns) and of ``tda_100`` (10.0 ns) it passed. Two
+changes put into a copy of the revision's RTL made it fail: ready falling at
+seven held events (``evt_ready`` high with six held, reported at cycle 4,205),
+and an event at seven held transferred but not queued (a busy label that no
+event frees, at cycle 18,285).
+
 14.4 Count saturation
 ---------------------
 

@@ -108,6 +108,10 @@ Closed:
   `runs/grade_3.rst`; setup +0.274 ns, hold +0.089 ns at sign-off.
 - Mutant figures: why control logic reads 19 or 20 of 20 from run to run
   (`runs/mutants_1.rst`).
+- A late segmenter at the start of a `clk` reset or a bank clear, where ready
+  and the room for the last two entries close together: `test=late_segmenter`
+  in the second ECO's bench, passing on `tda_eco2` and `tda_100`
+  (specification, section 14.3).
 
 Open and limits:
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
@@ -130,9 +134,6 @@ Open and limits:
   project.
 - The saturation run is not one of the sign-off's bench runs (it takes 33 s), so
   the coverage figures do not include it.
-- The second ECO's bench models a segmenter that answers `evt_ready` two cycles
-  late, but does not drive it into the start of a reset or bank clear, where
-  ready and the last two entries close together (integration notes, section 9).
 - In the first cycle after a view's bank clear ends, the event queue's room
   is still the one formed in the refuse state, so an offer in that cycle is
   not taken even with fewer than eight events held. The interface
