@@ -29,3 +29,4 @@ grade_2,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,,,"event queue restructu
 grade_3,2026-12-23,4528a40,sign-off,0.274,0.000,0.089,0,0,496755,"whole sign-off of the grade: 29 checks pass; FAIL on record only (no row for tda_100); power 144.9 mW, drop 0.50%"
 grade_3_record,2026-12-23,7f185c4,sign-off,0.274,0.000,0.089,,,496755,"--only bench,size,placement,routing,slack,constrained,exceptions,power,goals,sdc,crossings --record on the same final DEF: the record gains tda_100"
 mutants_1,2026-12-23,55169ab,mutants,,,,,,,"five --only mutants runs (tda x2, tda_eco1 x2, tda_eco2): mutant 100 is proved equivalent or left a survivor by a CPU limit, so control is 19 or 20 of 20 at tda and tda_eco1"
+late_segmenter_1,2026-12-23,7134115,bench,,,,,,,"test=late_segmenter on tda_eco2 (12.5 ns) and tda_100 (10.0 ns): pass, 11 of 11 bench runs in each; first form failed at 10.0 ns on 14 faults of its own stimulus (clear delay 13 cycles, 3 expected); ready at seven and an unqueued event each make it fail"
