@@ -20,12 +20,17 @@ chip team, with the hand-off views) and `design_review.rst`.
 
 ## Release
 
-Release 1.1 adds the 100 MHz grade `tda_100`. Its candidate is commit
-037504b, on a clean clone of which one `make signoff SIGNOFF_FLAGS="--release
--j 6"` was started to rebuild and sign off all four levels (release run 2,
-`runs/release_2.rst`). Until that record lands, the grade's figures come from
-its whole sign-off run on the same layout (grade run 3), which passed every
-check but the record, whose row was then added by `signoff --record`.
+Release 1.1 is commit 7134115: release 1.0's three revisions, the 100 MHz
+grade `tda_100`, stand-alone SDCs in the hand-off views, and the second ECO's
+late segmenter bench run. One `make signoff SIGNOFF_FLAGS="--release -j 6"` on
+a clean clone of it, with an empty `HOME`, rebuilt all four levels from the
+checkout in 10,593 s (release run 2, `runs/release_2.rst`). `tda`,
+`tda_eco1`, `tda_eco2` and `tda_100` each gave `SIGNOFF PASS` under the
+release bars, every own check passed, and the hand-off views of the base,
+`tda_eco2` and `tda_100` were built and passed their model and port slack
+checks. The final DEF of `tda` was ee4daa43cc1e406f before and after, as in
+release 1.0, and that of `tda_100` df72ad3d60775788, as in grade runs 2 and
+3. Later commits change only `runs/` and this README.
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -40,19 +45,16 @@ killed for lack of memory beside the other and was run again alone).
 
 ## Targets and results
 
-Figures of the base and the ECO revisions come from release run 1 on the
-clean clone of commit b53132a (`runs/release_1.rst`), unless the row names
-another run. Those three revisions share the outline, the SRAM placement, the
-clock tree and the grid. The `tda_100` column comes from the grade's whole
-sign-off run on its routed layout (grade run 3, commit 4528a40, final DEF
-df72ad3d, `runs/grade_3.rst`), which passed every check but the record; the
-record row was added at commit 9a20523. `tda_100` keeps the outline, pins,
-macros and grid, with its own cells and clock tree.
+Every figure comes from release run 2 on the clean clone of commit 7134115
+(`runs/release_2.rst`), unless the row names another run. The base and the
+ECO revisions share the outline, the SRAM placement, the clock tree and the
+grid. `tda_100` keeps the outline, pins, macros and grid, with its own cells
+and clock tree.
 
 | Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` |
 |---|---|---|---|---|---|
 | clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (`tda_100`: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.274 ns |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | met (45 of 45 slack items) |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.955 ns |
 | Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.089 ns |
 | Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 |
 | One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 |
@@ -74,10 +76,9 @@ macros and grid, with its own cells and clock tree.
 ## Status
 
 The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531);
-the two ECOs and the speed grade are patches in `eco/` on that RTL. The base
-and both ECO levels are signed off under the release bars (release 1.0). The
-grade passed a whole sign-off but the record check on its layout, and the
-record then gained its row.
+the two ECOs and the speed grade are patches in `eco/` on that RTL. All four
+levels, `tda`, `tda_eco1`, `tda_eco2` and `tda_100`, are signed off under the
+release bars (release 1.1, release run 2), and nothing is pending.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -127,8 +128,9 @@ Open and limits:
   so at `tda` and `tda_eco1` some runs prove it and draw a mutant that the
   testbench catches (20 of 20 in control logic) and others leave it a
   survivor (19 of 20), on the same design and draw. Release run 1 gave 19 of
-  20 at `tda` and 20 of 20 at `tda_eco1`, and the release run of commit
-  55169ab the reverse (`runs/mutants_1.rst`).
+  20 at `tda` and 20 of 20 at `tda_eco1`, the release run of commit
+  55169ab the reverse (`runs/mutants_1.rst`), and release run 2 19 of 20 at
+  both.
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
   project.
@@ -142,8 +144,8 @@ Open and limits:
   every revision, and is not tested at the ports.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
-- Under the release bars nothing was reported open at any level once the ECO
-  levels' record rows were in place.
+- Under the release bars nothing was reported open at any level in release
+  run 2.
 
 ## Use
 
