@@ -31,3 +31,4 @@ grade_3_record,2026-12-23,7f185c4,sign-off,0.274,0.000,0.089,,,496755,"--only be
 mutants_1,2026-12-23,55169ab,mutants,,,,,,,"five --only mutants runs (tda x2, tda_eco1 x2, tda_eco2): mutant 100 is proved equivalent or left a survivor by a CPU limit, so control is 19 or 20 of 20 at tda and tda_eco1"
 late_segmenter_1,2026-12-23,7134115,bench,,,,,,,"test=late_segmenter on tda_eco2 (12.5 ns) and tda_100 (10.0 ns): pass, 11 of 11 bench runs in each; first form failed at 10.0 ns on 14 faults of its own stimulus (clear delay 13 cycles, 3 expected); ready at seven and an unqueued event each make it fail"
 release_2,2026-12-23,7134115,sign-off,0.274,0.000,0.089,0,0,,"make signoff --release -j 6 on a clean clone, empty HOME, 10,593 s: SIGNOFF PASS at tda, tda_eco1, tda_eco2, tda_100; every own check and three hand-offs pass; final DEF tda ee4daa43cc1e406f (as release 1.0), tda_100 df72ad3d60775788; slack and hold figures are tda_100's"
+ci_2,2026-12-23,f011ef8,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 25 min 22 s (aim 20); four bench builds about 14 min; a bench build with -j 8, or with OPT_FAST=-O1, took 263 s and 238 s against about 200 s, peak 14.6 GB each"

@@ -142,6 +142,12 @@ Open and limits:
   specification does not state that cycle. It was found by reading the RTL
   in the review of the grade's queue (design review, R27), is the same in
   every revision, and is not tested at the ports.
+- CI (`.ci/run`, `make ci`) took 25 minutes 22 s on a clean clone of commit
+  f011ef8 with the machine otherwise idle, over its aim of 20 minutes. The
+  four testbench builds (base, both ECOs, grade) take about 14 of them, each
+  3 to 4 minutes and up to 14.6 GB, set by one large generated file: 8 build
+  jobs or lighter C++ optimization did not shorten a build, and building them
+  side by side would need about 60 GB.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level in release
