@@ -11,6 +11,7 @@ THREADS ?= 8
 .PHONY: all test saturation lint cases model ci place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
+include tools/sim.mk
 include tools/synth.mk
 include tools/flow.mk
 include tools/handoff.mk

@@ -865,8 +865,11 @@ scoreboard written from the interface specification. The reference model
 (``model/tda_model.py``) gives the arithmetic vectors, a scenario through the
 counting and event rules, and the expected descriptor of the saturation run.
 ``make cases`` writes them to ``tests/cases``. Sign-off runs the listed runs in
-Verilator, at most twelve and under 40 s together. The runs are listed below,
-with their times in ``make test`` on the RTL frozen at commit 495a295.
+Verilator, at most twelve and under 40 s together. ``make test`` runs them in
+the project's simulator (``tools/``), four-state, with every register starting
+at X, and ``make test BENCH_SIM=verilator`` in Verilator as sign-off does. The
+runs are listed below, with their times in ``make test`` in Verilator on the
+RTL frozen at commit 495a295.
 
 =========================== ============================================================ ================================ ========
 Run                         Content                                                      Figure                           Time (s)
