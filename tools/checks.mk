@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk: simulator command lines of the project's own checks
+# checks.mk: simulator and layout tool command lines of the project's own checks
 # -----------------------------------------------------------------------------
 
 # The scripts fill in @SOURCES@ (a file with one source a line) and @TOP@,
@@ -15,3 +15,9 @@ CHECKS_SIM_GATES   = poppy sim --threads $(CHECKS_SIM_THREADS) --seed 1 -nospeci
 
 # Part of every check's input hash
 CHECKS_SIM_VERSION = poppy --version
+
+# The layout checks (floorplan, placed layout, ECO room) and their tests read
+# the DEF in laypnr. The test scripts take the command from the environment.
+CHECKS_LAYOUT_THREADS ?= 4
+export TDA_LAYOUT_TOOL = laypnr -threads $(CHECKS_LAYOUT_THREADS) -no_init -exit
+CHECKS_LAYOUT_VERSION  = laypnr -version

@@ -262,7 +262,7 @@ flow-final:     $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_REPORTS)/cloc
 flow-pictures:  $(FLOW_ROOT)/doc/images/routed.png
 
 flow-check: $(FLOW_OUT)/placed.def
-	$(FLOW_ENV) TDA_DEF=$(FLOW_OUT)/placed.def $(FLOW_OPEN) -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	$(FLOW_ENV) TDA_DEF=$(FLOW_OUT)/placed.def $(TDA_LAYOUT_TOOL) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 flow-check-test: $(FLOW_OUT)/placed.def
 	$(FLOW_ENV) TDA_DEF=$(FLOW_OUT)/placed.def tclsh $(FLOW_ROOT)/scripts/test_check_floorplan.tcl
