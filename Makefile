@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test saturation lint cases model ci place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
+.PHONY: all test saturation lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/sim.mk
@@ -56,7 +56,7 @@ check-floorplan: flow-check
 
 # Constraints, macros and supplies of the placed layout, and the check's own test
 check-placed: flow-place
-	openroad -no_init -exit scripts/check_placed.tcl
+	$(TDA_LAYOUT_TOOL) scripts/check_placed.tcl
 
 check-placed-test: flow-place
 	bash scripts/test_check_placed.sh
@@ -65,8 +65,23 @@ check-placed-test: flow-place
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
+# Sign-off's bench, mutant and coverage checks build the bench in Verilator,
+# which takes most of CI's time, so they run beside the rest, each sign-off
+# run in a folder of its own. CI fails if either side fails.
+CI_OUT := build/ci
+
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	@mkdir -p $(CI_OUT)
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench \
+	  > $(CI_OUT)/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) ci-rest; rest=$$?; \
+	wait $$bench; status=$$?; \
+	cat $(CI_OUT)/bench.log; \
+	test $$status -eq 0 || echo "ci: sign-off's bench, mutant and coverage checks failed"; \
+	test $$rest -eq 0 || echo "ci: a layout, check or bench step failed"; \
+	test $$status -eq 0 && test $$rest -eq 0
+
+ci-rest:
 	$(MAKE) synth
 	$(MAKE) flow-place
 	$(MAKE) flow-check
@@ -74,10 +89,10 @@ ci:
 	$(MAKE) check-placed
 	$(MAKE) check-placed-test
 	$(MAKE) equivalence EQ_NETLIST=build/tda/flow/placed.v
-	signoff run $(CONFIG) --early build/tda/flow/placed.def
+	signoff run $(CONFIG) --early build/tda/flow/placed.def --out $(CI_OUT)/early
 	$(MAKE) test
 	$(MAKE) eco-test
-	$(MAKE) grade-early
+	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 
 # Grid feed points of the sign-off, generated from the routed layout
 power-sources: flow-final

@@ -38,7 +38,7 @@ CHECKS_XTEST_INPUTS  = $(CHECKS_RTL) $(CHECKS_MODELS) $(CHECKS_MAKE) \
 CHECKS_ECO_INPUTS    = $(CHECKS_DEF) $(CHECKS_LEFS) $(CHECKS_MAKE) $(CHECKS_ROOT)/scripts/eco_room.tcl
 
 CHECKS_ENV  = TDA_SIM_RTL='$(CHECKS_SIM_RTL)' TDA_SIM_GATES='$(CHECKS_SIM_GATES)'
-CHECKS_OPEN = FLOW_HOME=$(CHECKS_FLOW_HOME) openroad -threads 4 -no_init -no_splash -exit
+CHECKS_LAYOUT = FLOW_HOME=$(CHECKS_FLOW_HOME) $(TDA_LAYOUT_TOOL)
 
 # -----------------------------------------------------------------------------
 # Content hashes
@@ -80,10 +80,10 @@ $(CHECKS_HASH)/xcheck_test.hash: checks-force
 	$(call checks_hash,$(CHECKS_XTEST_INPUTS),$(CHECKS_SIM_VERSION))
 
 $(CHECKS_HASH)/eco_room.hash: checks-force
-	$(call checks_hash,$(CHECKS_ECO_INPUTS),openroad -version)
+	$(call checks_hash,$(CHECKS_ECO_INPUTS),$(CHECKS_LAYOUT_VERSION))
 
 $(CHECKS_HASH)/eco_room_test.hash: checks-force
-	$(call checks_hash,$(CHECKS_ECO_INPUTS) $(CHECKS_ROOT)/scripts/test_eco_room.tcl,openroad -version)
+	$(call checks_hash,$(CHECKS_ECO_INPUTS) $(CHECKS_ROOT)/scripts/test_eco_room.tcl,$(CHECKS_LAYOUT_VERSION))
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -111,7 +111,7 @@ $(CHECKS_OUT)/xcheck_test.rpt: $(CHECKS_HASH)/xcheck_test.hash
 # -----------------------------------------------------------------------------
 
 $(CHECKS_OUT)/eco_room.rpt: $(CHECKS_HASH)/eco_room.hash
-	$(call checks_run,TDA_DEF=$(CHECKS_DEF) $(CHECKS_OPEN) scripts/eco_room.tcl)
+	$(call checks_run,TDA_DEF=$(CHECKS_DEF) $(CHECKS_LAYOUT) scripts/eco_room.tcl)
 
 $(CHECKS_OUT)/eco_room_test.rpt: $(CHECKS_HASH)/eco_room_test.hash
 	$(call checks_run,FLOW_HOME=$(CHECKS_FLOW_HOME) tclsh scripts/test_eco_room.tcl $(CHECKS_DEF) $(CHECKS_OUT)/eco_room_test)

@@ -5,6 +5,11 @@
 
 set root   [file normalize [file dirname [info script]]/..]
 set placed [expr {[info exists ::env(TDA_DEF)] ? $::env(TDA_DEF) : "$root/build/tda/flow/placed.def"}]
+if {![info exists ::env(TDA_LAYOUT_TOOL)] || $::env(TDA_LAYOUT_TOOL) eq ""} {
+  puts "No layout tool: TDA_LAYOUT_TOOL is not set (the make include sets it)"
+  puts "0 passed, 1 failed"
+  exit 1
+}
 if {![file exists $placed]} {
   puts "No placed layout at $placed"
   puts "0 passed, 1 failed"
@@ -28,7 +33,7 @@ proc run_case {name text should_fail verdict} {
   set handle [open $def w]
   puts -nonewline $handle $text
   close $handle
-  set status [catch {exec env TDA_DEF=$def openroad -no_init -no_splash -exit $root/scripts/check_floorplan.tcl 2>@1} output]
+  set status [catch {exec env TDA_DEF=$def {*}$::env(TDA_LAYOUT_TOOL) $root/scripts/check_floorplan.tcl 2>@1} output]
   set found [regexp -line "^$verdict.*$" $output line]
   if {$status == $should_fail && $found} {
     puts "ok   $name: $line"

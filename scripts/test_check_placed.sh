@@ -7,13 +7,18 @@ cd "$(dirname "$0")/.."
 work=build/checks/placed_test
 mkdir -p $work
 def=${TDA_DEF:-build/tda/flow/placed.def}
+if [ -z "${TDA_LAYOUT_TOOL:-}" ]; then
+  echo "No layout tool: TDA_LAYOUT_TOOL is not set (the make include sets it)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 passed=0
 failed=0
 
 expect_fail() {
   local name=$1 item=$2
   shift 2
-  if env "$@" openroad -no_init -exit scripts/check_placed.tcl > $work/$name.log 2>&1; then
+  if env "$@" $TDA_LAYOUT_TOOL scripts/check_placed.tcl > $work/$name.log 2>&1; then
     echo "FAIL $name: the check passed"
     failed=$((failed + 1))
   elif grep -q "^FAIL $item" $work/$name.log; then

@@ -10,6 +10,11 @@ if {[llength $argv] != 2} {
   exit 2
 }
 lassign $argv def_file folder
+if {![info exists ::env(TDA_LAYOUT_TOOL)] || $::env(TDA_LAYOUT_TOOL) eq ""} {
+  puts "No layout tool: TDA_LAYOUT_TOOL is not set (the make include sets it)"
+  puts "0 passed, 1 failed"
+  exit 1
+}
 if {![file readable $def_file]} {
   puts "No file $def_file"
   puts "0 passed, 1 failed"
@@ -19,7 +24,7 @@ file mkdir $folder
 
 proc eco_room {def} {
   global root
-  set status [catch {exec env TDA_DEF=$def openroad -threads 4 -no_init -no_splash -exit $root/scripts/eco_room.tcl 2>@1} output]
+  set status [catch {exec env TDA_DEF=$def {*}$::env(TDA_LAYOUT_TOOL) $root/scripts/eco_room.tcl 2>@1} output]
   set verdicts [dict create]
   set centroid {}
   foreach line [split $output "\n"] {
