@@ -132,16 +132,28 @@ HANDOFF_CHECK_ENV    = $(HANDOFF_ENV) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) \
                        HANDOFF_SPEF=$(HANDOFF_OUT)/tda_$(HANDOFF_CHECK_CORNER).spef \
                        HANDOFF_CHECK_TOOL="laypnr -no_init -threads $(HANDOFF_THREADS) -exit"
 
-# The model against the routed block, then the check's own test on an edited copy
-handoff-check-model: $(HANDOFF_OUT)/tda_$(HANDOFF_CHECK_CORNER).lib
+# Each corner's model against the routed block at that corner, since a model
+# written with another corner loaded would give the fast view the slow delays;
+# then the check's own tests: an edited arc, and the slow model read as the
+# fast corner's
+HANDOFF_MODEL_ENV = $(HANDOFF_ENV) HANDOFF_CHECK_TOOL="laypnr -no_init -threads $(HANDOFF_THREADS) -exit"
+
+handoff-check-model: $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_CHECK)
-	$(HANDOFF_CHECK_ENV) HANDOFF_MODEL=$< HANDOFF_REPORT=$(HANDOFF_CHECK)/model_check.rpt \
-	  laypnr -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/scripts/handoff_check.tcl \
-	  > $(HANDOFF_CHECK)/model_check.log 2>&1 \
-	  || { grep -s 'FAIL' $(HANDOFF_CHECK)/model_check.rpt; tail -5 $(HANDOFF_CHECK)/model_check.log; exit 1; }
-	tail -4 $(HANDOFF_CHECK)/model_check.rpt
-	$(HANDOFF_CHECK_ENV) HANDOFF_MODEL=$< HANDOFF_TEST=$(HANDOFF_CHECK)/test \
+	failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_MODEL_ENV) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_OUT)/tda_$$corner.spef \
+	    HANDOFF_MODEL=$(HANDOFF_OUT)/tda_$$corner.lib HANDOFF_REPORT=$(HANDOFF_CHECK)/model_check_$$corner.rpt \
+	    laypnr -no_init -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/scripts/handoff_check.tcl \
+	    > $(HANDOFF_CHECK)/model_check_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  echo "$$corner: $$(tail -2 $(HANDOFF_CHECK)/model_check_$$corner.rpt | head -1)"; \
+	done; \
+	if [ -n "$$failed" ]; then grep -sh 'FAIL$$' $(HANDOFF_CHECK)/model_check_*.rpt; echo "model check failed:$$failed"; exit 1; fi
+	$(HANDOFF_CHECK_ENV) HANDOFF_MODEL=$(HANDOFF_OUT)/tda_$(HANDOFF_CHECK_CORNER).lib HANDOFF_TEST=$(HANDOFF_CHECK)/test \
 	  bash $(HANDOFF_ROOT)/scripts/test_handoff_check.sh model
+	$(HANDOFF_MODEL_ENV) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_SPEF=$(HANDOFF_OUT)/tda_ff_n40C_1v95.spef \
+	  HANDOFF_MODEL=$(HANDOFF_OUT)/tda_ss_100C_1v60.lib HANDOFF_TEST=$(HANDOFF_CHECK)/test \
+	  bash $(HANDOFF_ROOT)/scripts/test_handoff_check.sh model_corner
 
 # Port slack of a session that reads the delivered views alone, against the
 # sign-off run's figures, at every mode and corner that the run judged. The
