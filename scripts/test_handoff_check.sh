@@ -51,6 +51,30 @@ test_model() {
   echo "PASS: the model check fails on the edited desc_ready setup arc (exit $status)"
 }
 
+# A model of the slow corner read as the fast corner's, as a view written with
+# several corners loaded would give the fast corner the slow delays: the check
+# must fail on clock-to-output arcs, which are the ones that hide hold misses
+test_model_corner() {
+  case $HANDOFF_MODEL in
+    *ss_100C_1v60.lib) ;;
+    *) echo "FAIL: the corner test wants the slow model, not $HANDOFF_MODEL"; exit 1 ;;
+  esac
+  case $HANDOFF_CORNER in
+    ff_*) ;;
+    *) echo "FAIL: the corner test wants the fast corner, not $HANDOFF_CORNER"; exit 1 ;;
+  esac
+  HANDOFF_REPORT=$HANDOFF_TEST/corner.rpt \
+    $HANDOFF_CHECK_TOOL "$root/scripts/handoff_check.tcl" > "$HANDOFF_TEST/corner.log" 2>&1
+  status=$?
+  failed=$(grep -c '  FAIL$' "$HANDOFF_TEST/corner.rpt")
+  outputs=$(grep -c '^[^ ]*  *early .* FAIL$' "$HANDOFF_TEST/corner.rpt")
+  if [ "$status" -eq 0 ] || [ "$outputs" -eq 0 ]; then
+    echo "FAIL: the check passed, or failed on no early clock-to-output arc, with the slow model at $HANDOFF_CORNER (exit $status, $failed failing rows)"
+    exit 1
+  fi
+  echo "PASS: the model check fails with the slow model at $HANDOFF_CORNER (exit $status, $failed failing rows, $outputs of them early clock-to-output)"
+}
+
 # -----------------------------------------------------------------------------
 # Port slack check
 # -----------------------------------------------------------------------------
@@ -87,6 +111,7 @@ test_slack() {
 
 case ${1:-} in
   model) test_model ;;
+  model_corner) test_model_corner ;;
   slack) test_slack ;;
-  *) echo "usage: $0 model|slack"; exit 2 ;;
+  *) echo "usage: $0 model|model_corner|slack"; exit 2 ;;
 esac
