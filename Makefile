@@ -72,7 +72,7 @@ CI_OUT := build/ci
 
 ci:
 	@mkdir -p $(CI_OUT)
-	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench \
+	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench \
 	  > $(CI_OUT)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-rest; rest=$$?; \
 	wait $$bench; status=$$?; \
