@@ -182,8 +182,8 @@ ECO into ``build/handoff/tda_eco2``. Both start from the revision's final DEF
 and GDS, which make brings up to date first, and from the parasitics of the
 revision's sign-off run (section 8.3). ``make handoff REV=tda_100`` builds the
 views of the 100 MHz grade from its own layout and its own constraints in the
-grade's patched copy. ``make handoff-check`` compares the slow model with the
-routed block (section 8.2) and the port slack of the delivered views with
+grade's patched copy. ``make handoff-check`` compares each corner's model
+with the routed block at that corner (section 8.2) and the port slack of the delivered views with
 sign-off's (section 8.4). The views are generated and are never committed.
 The files are the following.
 
@@ -235,20 +235,25 @@ own 5% cell derate applies to them as to any cell. Each output's tables are
 indexed by the total load, which includes the pin's own capacitance (the
 block's output wire).
 
-The check times the routed block at the slow corner with the same SDC and
-parasitics and compares every input's setup and hold constraint, at both data
-edges, and every output's early and late clock-to-output delay, at both edges,
-with the model read as a timer reads it. The tolerance is 50 ps, the
+The check times the routed block at each corner with the same SDC and that
+corner's parasitics, and compares every input's setup and hold constraint, at
+both data edges, and every output's early and late clock-to-output delay, at
+both edges, with that corner's model read as a timer reads it. The tolerance is 50 ps, the
 specification's hold uncertainty, so that an error of the model stays
 within the hold margin that every boundary keeps. The
 check fails when a port is missing on either side or timed on one side only.
-Its own test moves the setup arc of ``desc_ready`` by 0.2 ns in a copy of the
-model and requires the check to fail on that arc alone.
+Its own tests move the setup arc of ``desc_ready`` by 0.2 ns in a copy of the
+slow model and require the check to fail on that arc alone, and read the slow
+model as the fast corner's, as a model written with several corners loaded
+would give the fast corner the slow delays, and require the check to fail on
+early clock-to-output arcs, the ones that would hide a hold miss at the chip.
 
-On the layout of commit d4fbbee the check compared 724 values at 181 ports,
-with a worst difference of 4.7 ps (an early fall at ``front_evt_busy[13]``),
-and passed. The reset ports are not compared (section 4). At the fast and
-typical corners the same comparison gave 1.7 ps and 2.9 ps.
+On the base layout (final DEF ee4daa43) with the parasitics of its sign-off
+run of commit 6ae97de, the check compared 724 values at 181 ports at each
+corner and passed, with worst differences of 5.2 ps at ss (an early fall at
+``front_evt_busy[10]``), 2.7 ps at tt and 1.9 ps at ff. The slow model read
+at ff failed 723 of the 724 values, 218 of them early clock-to-output. The
+reset ports are not compared (section 4).
 
 8.3 Parasitics
 --------------
@@ -421,7 +426,8 @@ SDCs of the grade resolve the arrival at the slow corner as 4.466 ns late and
 slack check of the grade's views passed at every mode and corner, with the
 worst difference 4.2 ps at the slow corner, and the model check at 6.0 ps,
 on the grade's layout (final.def df72ad3d) with the parasitics of its whole
-sign-off run.
+sign-off run. Compared at each corner with that corner's model (recheck run
+1), the worst differences were 6.0, 3.4 and 2.1 ps at ss, tt and ff.
 
 The grade draws 144.9 mW with the workload at 10 ns, and its own grid drops
 0.50% (8.93 mV), at the same SRAM as the other revisions. The chip's grid may

@@ -32,3 +32,7 @@ mutants_1,2026-12-23,55169ab,mutants,,,,,,,"five --only mutants runs (tda x2, td
 late_segmenter_1,2026-12-23,7134115,bench,,,,,,,"test=late_segmenter on tda_eco2 (12.5 ns) and tda_100 (10.0 ns): pass, 11 of 11 bench runs in each; first form failed at 10.0 ns on 14 faults of its own stimulus (clear delay 13 cycles, 3 expected); ready at seven and an unqueued event each make it fail"
 release_2,2026-12-23,7134115,sign-off,0.274,0.000,0.089,0,0,,"make signoff --release -j 6 on a clean clone, empty HOME, 10,593 s: SIGNOFF PASS at tda, tda_eco1, tda_eco2, tda_100; every own check and three hand-offs pass; final DEF tda ee4daa43cc1e406f (as release 1.0), tda_100 df72ad3d60775788; slack and hold figures are tda_100's"
 ci_2,2026-12-23,f011ef8,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 25 min 22 s (aim 20); four bench builds about 14 min; a bench build with -j 8, or with OPT_FAST=-O1, took 263 s and 238 s against about 200 s, peak 14.6 GB each"
+recheck_1_tda,2026-12-23,9d31065,sign-off,1.984,0.000,0.098,0,0,,"signoff run -j 6 (version 1.6d) on a new machine, layout rebuilt: SIGNOFF PASS, 30 checks, 4,037 s; final DEF ee4daa43cc1e406f as release 1.1; mutants 29/30, control 19/20; model check at each corner 5.2/2.7/1.9 ps"
+recheck_1_tda_100,2026-12-24,065b5d3,sign-off,0.274,0.000,0.089,0,0,,"signoff run -j 6 (version 1.6d), grade laid out again in 427 s: SIGNOFF PASS, 30 checks, 4,363 s; final DEF df72ad3d60775788 as release 1.1; mutants 29/30, control 20/20; model check at each corner 6.0/3.4/2.1 ps"
+ci_3,2026-12-24,065b5d3,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 1,146 s (aim 1,200); bench in the simulator; sign-off's bench, mutant and coverage checks at -j 6 beside the layout steps ended last at 1,132 s"
+ci_4,2026-12-24,31543db,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 775 s (aim 1,200); sign-off bench, mutant and coverage checks at -j 12 beside the layout steps, ended at 764 s"

@@ -30,7 +30,19 @@ release bars, every own check passed, and the hand-off views of the base,
 `tda_eco2` and `tda_100` were built and passed their model and port slack
 checks. The final DEF of `tda` was ee4daa43cc1e406f before and after, as in
 release 1.0, and that of `tda_100` df72ad3d60775788, as in grade runs 2 and
-3. Later commits change only `runs/` and this README.
+3. Commits after release 1.1 change neither the design nor its layouts (see
+below).
+
+Since release 1.1 (commits e93979d to HEAD) the project's own runs use the
+team's tools: the testbench runs in the project's simulator, four-state from
+X, in place of Verilator, which sign-off still runs; the layout checks read
+the DEF in the layout tool in place of OpenROAD; the hand-off model check
+compares each corner's model, not the slow one alone; and CI runs sign-off's
+bench checks beside its layout steps. On this checkout the base and the grade
+were laid out again, equal bit for bit to release 1.1 (ee4daa43cc1e406f and
+df72ad3d60775788), and signed off under the present sign-off command
+(`runs/recheck_1.rst`). The ECO revisions were not rebuilt or signed off
+again after release 1.1.
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -82,7 +94,9 @@ release bars (release 1.1, release run 2), and nothing is pending.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
-  runs in about 11 s, with a registered segmenter model and a queue fill run),
+  runs, with a registered segmenter model and a queue fill run; `make test`
+  builds and runs them in the simulator in 14 s, four-state from X, and
+  `make test BENCH_SIM=verilator` in Verilator, as sign-off does),
   and a count saturation run (`make saturation`) that checks N, a pair count and
   16-bit bins at their limits against the model.
 - Constraints of both modes, synthesis and equivalence, the L floorplan with
@@ -99,9 +113,12 @@ Closed:
   committed): GDS, LEF abstract with the L outline, Liberty at three corners,
   netlists with and without supplies, SPEF, stand-alone SDCs for each mode and
   corner, and the pin table. The timing models agree with the routed block
-  within 6.0 ps, and a timer session on the delivered views alone gives every
+  within 6.0 ps at ss (release run 2), and each corner's model with the block
+  at its own corner within 5.2, 2.7 and 1.9 ps at ss, tt and ff on the base
+  and 6.0, 3.4 and 2.1 ps on the grade (`runs/recheck_1.rst`); a model of one corner read as another's fails the
+  check. A timer session on the delivered views alone gives every
   port's slack within 4.6 ps of sign-off's (`make handoff-check`, integration
-  notes, sections 8.4 and 10).
+  notes, sections 8.2, 8.4 and 10).
 - The speed grade `tda_100` (`clk` at 10.0 ns): a patched copy of `tda_eco2`
   synthesized and laid out on the same floorplan, with the event queue's ready
   logic restructured (design review R27). Path classes at placement and after
@@ -129,25 +146,27 @@ Open and limits:
   testbench catches (20 of 20 in control logic) and others leave it a
   survivor (19 of 20), on the same design and draw. Release run 1 gave 19 of
   20 at `tda` and 20 of 20 at `tda_eco1`, the release run of commit
-  55169ab the reverse (`runs/mutants_1.rst`), and release run 2 19 of 20 at
-  both.
+  55169ab the reverse (`runs/mutants_1.rst`), release run 2 19 of 20 at
+  both, and the three runs at `tda` in `runs/recheck_1.rst` 19 of 20.
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
   project.
-- The saturation run is not one of the sign-off's bench runs (it takes 33 s), so
-  the coverage figures do not include it.
+- The saturation run is not one of the sign-off's bench runs (33 s in
+  Verilator, 4 s in the simulator), so the coverage figures do not include it.
 - In the first cycle after a view's bank clear ends, the event queue's room
   is still the one formed in the refuse state, so an offer in that cycle is
   not taken even with fewer than eight events held. The interface
   specification does not state that cycle. It was found by reading the RTL
   in the review of the grade's queue (design review, R27), is the same in
   every revision, and is not tested at the ports.
-- CI (`.ci/run`, `make ci`) took 25 minutes 22 s on a clean clone of commit
-  f011ef8 with the machine otherwise idle, over its aim of 20 minutes. The
-  four testbench builds (base, both ECOs, grade) take about 14 of them, each
-  3 to 4 minutes and up to 14.6 GB, set by one large generated file: 8 build
-  jobs or lighter C++ optimization did not shorten a build, and building them
-  side by side would need about 60 GB.
+- CI (`.ci/run`, `make ci`) passed in 12 minutes 55 s on a clean clone of
+  commit 31543db with an empty `HOME` and the machine otherwise idle, within
+  its aim of 20 minutes (`runs/recheck_1.rst`). Sign-off's bench, mutant and
+  coverage checks, which build the bench in Verilator, run beside the layout
+  steps and are the longest path (12.7 minutes at 12 cores). The CI service
+  reported 1,631 s for commit 9d31065, where a clean-clone run here of commit
+  f011ef8, which differs from it only in run records and this README, took
+  1,522 s, so its figure may be about 7% above this one.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level in release
