@@ -61,39 +61,43 @@ with '0 passed, 1 failed'.
 =======================
 
 The base was laid out from commit 9d31065 and the grade from commit 065b5d3,
-neither of which changes a layout's inputs, and both were signed off with
-``signoff run signoff/LEVEL.toml -j 6``, one level at a time; the grade's
-layout took 427 s (``make grade-layout``).
+neither of which changes a layout's inputs, and ``tda_eco1`` was edited from
+the rebuilt base at commit cbd8022 (``make eco-layout-tda_eco1``, 168 s).
+Each was signed off with ``signoff run signoff/LEVEL.toml -j 6``, one level
+at a time; the grade's layout took 427 s (``make grade-layout``).
 
 =============== =================== ================= ===============================
 Level           Final DEF           Release 1.1       Verdict, run time
 =============== =================== ================= ===============================
 ``tda``         ee4daa43cc1e406f    ee4daa43cc1e406f  SIGNOFF PASS, 30 checks, 4,037 s
+``tda_eco1``    4a11176683e2d699    4a11176683e2d699  SIGNOFF PASS, 31 checks, 3,530 s
 ``tda_100``     df72ad3d60775788    df72ad3d60775788  SIGNOFF PASS, 30 checks, 4,363 s
 =============== =================== ================= ===============================
 
-=============================== ================ ================
-Figure (``report.json``)        tda              tda_100
-=============================== ================ ================
-Setup slack, func, ss (ns)      1.984            0.274
-Setup slack, shift, ss (ns)     8.537            5.955
-Hold slack, worst (ns)          0.098            0.089
-Port register skew, clk (ns)    0.064            0.111
-Static drop                     0.436%           0.496%
-Power, workload (mW)            125.88           144.88
-Mutants, all                    29 of 30         29 of 30
-Mutants, control                19 of 20         20 of 20
-Lines, branches covered         99.68%, 98.23%   99.68%, 98.24%
-=============================== ================ ================
+=============================== ================ ================ ================
+Figure (``report.json``)        tda              tda_eco1         tda_100
+=============================== ================ ================ ================
+Setup slack, func, ss (ns)      1.984            1.759            0.274
+Setup slack, shift, ss (ns)     8.537            8.537            5.955
+Hold slack, worst (ns)          0.098            0.098            0.089
+Port register skew, clk (ns)    0.064            0.064            0.111
+Static drop                     0.436%           0.436%           0.496%
+Power, workload (mW)            125.88           125.89           144.88
+Mutants, all                    29 of 30         29 of 30         29 of 30
+Mutants, control                19 of 20         19 of 20         20 of 20
+Lines, branches covered         99.68%, 98.23%   99.68%, 98.23%   99.68%, 98.24%
+=============================== ================ ================ ================
 
-Every figure of both levels equals release run 2's. The mutant survivors at
-``tda`` were 12 (the descriptor clock gate's test enable) and 100 (the
+Every figure of the three levels equals release run 2's. The mutant
+survivors at ``tda`` and ``tda_eco1`` were 12 (the descriptor clock gate's test enable) and 100 (the
 divider's ``estimate >= limit_one`` stuck at 0), as in release run 2; the two
 ``--only`` runs at ``tda`` of this record (section 5) left the same two. At
 ``tda_100`` only survivor 12 was left, as in release run 2.
 
-The ECO revisions ``tda_eco1`` and ``tda_eco2`` were not laid out or signed
-off again in this record.
+``tda_eco2`` was not laid out or signed off again in this record: its edit
+and sign-off (about 65 minutes here) did not fit in the session after
+``tda_eco1``'s. Its hand-off views were therefore not checked at every
+corner.
 
 4. Hand-off model check at every corner
 =======================================
