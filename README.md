@@ -42,8 +42,11 @@ bench checks beside its layout steps. On this checkout the base, `tda_eco1`
 and the grade were laid out again, equal bit for bit to release 1.1
 (ee4daa43cc1e406f, 4a11176683e2d699 and df72ad3d60775788), and gave
 `SIGNOFF PASS` under the present sign-off command with release run 2's
-figures (`runs/recheck_1.rst`). `tda_eco2` was not rebuilt or signed off
-again after release 1.1, and its hand-off model was checked at ss only.
+figures (`runs/recheck_1.rst`). `tda_eco2` was then edited again, equal bit
+for bit (0084eefdda476568), and gave `SIGNOFF PASS` (31 checks, setup
++0.705 ns, hold +0.098 ns; control mutants 19 of 20, survivor 100), recorded
+in `runs/runs.csv` only; its hand-off views were not rebuilt or checked at
+every corner.
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -168,11 +171,9 @@ Open and limits:
   reported 1,631 s for commit 9d31065, where a clean-clone run here of commit
   f011ef8, which differs from it only in run records and this README, took
   1,522 s, so its figure may be about 7% above this one.
-- `tda_eco2` has not been rebuilt or signed off since release run 2, and its
-  hand-off model was checked only at ss there; the per-corner model check
-  and the present sign-off command have run on the base, `tda_eco1` (sign-off
-  only) and the grade (`runs/recheck_1.rst`). The next `make signoff` covers
-  it.
+- `tda_eco2`'s hand-off model has been checked only at ss (release run 2);
+  the per-corner model check has run on the base and the grade
+  (`runs/recheck_1.rst`). The next `make signoff` covers it.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level in release
