@@ -252,7 +252,10 @@ On the base layout (final DEF ee4daa43) with the parasitics of its sign-off
 run of commit 6ae97de, the check compared 724 values at 181 ports at each
 corner and passed, with worst differences of 5.2 ps at ss (an early fall at
 ``front_evt_busy[10]``), 2.7 ps at tt and 1.9 ps at ff. The slow model read
-at ff failed 723 of the 724 values, 218 of them early clock-to-output. The
+at ff failed 723 of the 724 values, 218 of them early clock-to-output. On
+``tda_eco2`` (final DEF 0084eefd, its sign-off run of commit dc9963f) the
+worst differences were 5.3 ps at ss (``front_evt_busy[10]``), 2.7 ps at tt
+and 1.9 ps at ff, and the slow model read at ff again failed 723 values. The
 reset ports are not compared (section 4).
 
 8.3 Parasitics

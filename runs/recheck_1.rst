@@ -62,8 +62,10 @@ with '0 passed, 1 failed'.
 
 The base was laid out from commit 9d31065 and the grade from commit 065b5d3,
 neither of which changes a layout's inputs, and ``tda_eco1`` was edited from
-the rebuilt base at commit cbd8022 (``make eco-layout-tda_eco1``, 168 s).
-Each was signed off with ``signoff run signoff/LEVEL.toml -j 6``, one level
+the rebuilt base at commit cbd8022 (``make eco-layout-tda_eco1``, 168 s),
+and ``tda_eco2`` from the rebuilt ``tda_eco1`` at commit dc9963f
+(``make eco-layout-tda_eco2``, 204 s). Each was signed off with
+``signoff run signoff/LEVEL.toml -j 6`` (``-j 8`` at ``tda_eco2``), one level
 at a time; the grade's layout took 427 s (``make grade-layout``).
 
 =============== =================== ================= ===============================
@@ -71,33 +73,35 @@ Level           Final DEF           Release 1.1       Verdict, run time
 =============== =================== ================= ===============================
 ``tda``         ee4daa43cc1e406f    ee4daa43cc1e406f  SIGNOFF PASS, 30 checks, 4,037 s
 ``tda_eco1``    4a11176683e2d699    4a11176683e2d699  SIGNOFF PASS, 31 checks, 3,530 s
+``tda_eco2``    0084eefdda476568    0084eefdda476568  SIGNOFF PASS, 31 checks, 3,691 s
 ``tda_100``     df72ad3d60775788    df72ad3d60775788  SIGNOFF PASS, 30 checks, 4,363 s
 =============== =================== ================= ===============================
 
-=============================== ================ ================ ================
-Figure (``report.json``)        tda              tda_eco1         tda_100
-=============================== ================ ================ ================
-Setup slack, func, ss (ns)      1.984            1.759            0.274
-Setup slack, shift, ss (ns)     8.537            8.537            5.955
-Hold slack, worst (ns)          0.098            0.098            0.089
-Port register skew, clk (ns)    0.064            0.064            0.111
-Static drop                     0.436%           0.436%           0.496%
-Power, workload (mW)            125.88           125.89           144.88
-Mutants, all                    29 of 30         29 of 30         29 of 30
-Mutants, control                19 of 20         19 of 20         20 of 20
-Lines, branches covered         99.68%, 98.23%   99.68%, 98.23%   99.68%, 98.24%
-=============================== ================ ================ ================
+=============================== ================ ================ ================ ================
+Figure (``report.json``)        tda              tda_eco1         tda_eco2         tda_100
+=============================== ================ ================ ================ ================
+Setup slack, func, ss (ns)      1.984            1.759            0.705            0.274
+Setup slack, shift, ss (ns)     8.537            8.537            8.537            5.955
+Hold slack, worst (ns)          0.098            0.098            0.098            0.089
+Port register skew, clk (ns)    0.064            0.064            0.064            0.111
+Static drop                     0.436%           0.436%           0.436%           0.496%
+Power, workload (mW)            125.88           125.89           125.91           144.88
+Mutants, all                    29 of 30         29 of 30         29 of 30         29 of 30
+Mutants, control                19 of 20         19 of 20         19 of 20         20 of 20
+Lines, branches covered         99.68%, 98.23%   99.68%, 98.23%   99.68%, 98.23%   99.68%, 98.24%
+=============================== ================ ================ ================ ================
 
-Every figure of the three levels equals release run 2's. The mutant
+Every figure of the four levels equals release run 2's but one: at
+``tda_eco2`` this run left control mutant 100 a survivor (19 of 20), where
+release run 2 gave 20 of 20, as ``runs/mutants_1.rst`` explains. The mutant
 survivors at ``tda`` and ``tda_eco1`` were 12 (the descriptor clock gate's test enable) and 100 (the
 divider's ``estimate >= limit_one`` stuck at 0), as in release run 2; the two
 ``--only`` runs at ``tda`` of this record (section 5) left the same two. At
 ``tda_100`` only survivor 12 was left, as in release run 2.
 
-``tda_eco2`` was not laid out or signed off again in this record: its edit
-and sign-off (about 65 minutes here) did not fit in the session after
-``tda_eco1``'s. Its hand-off views were therefore not checked at every
-corner.
+``tda_eco2``'s edit and sign-off ran last, in a session of its own after
+``tda_eco1``'s; its hand-off views were then built and checked at every corner
+from that sign-off run (section 4).
 
 4. Hand-off model check at every corner
 =======================================
@@ -112,15 +116,20 @@ several corners loaded would resemble. ``make handoff handoff-check``:
 Revision        Values   ss worst                  tt worst                  ff worst
 =============== ======== ========================= ========================= =========================
 base            724      5.2 ps                    2.7 ps                    1.9 ps
+``tda_eco2``    724      5.3 ps                    2.7 ps                    1.9 ps
 ``tda_100``     724      6.0 ps                    3.4 ps                    2.1 ps
 =============== ======== ========================= ========================= =========================
 
 With the slow model read at ff, the check failed 723 of 724 values on the
-base and 709 on the grade, 218 of them early clock-to-output in each. The
-edited ``desc_ready`` arc and the edited ``desc_ready`` input delay failed as
-before. The port slack check
-of the delivered views passed at both modes and three corners, worst 4.4 ps
-(base) and 4.2 ps (``tda_100``) against 50 ps.
+base and on ``tda_eco2`` and 709 on the grade, 218 of them early
+clock-to-output in each. The edited ``desc_ready`` arc and the edited
+``desc_ready`` input delay failed as before. The port slack check of the
+delivered views passed at both modes and three corners, worst 4.4 ps (base),
+4.6 ps (``tda_eco2``) and 4.2 ps (``tda_100``) against 50 ps. ``tda_eco2``'s
+views were built and checked at commit cb6a2b1 (``make handoff handoff-check
+REV=tda_eco2``, from the sign-off run of section 3); a first start of that
+target in the session before was cut off with the session after the ss
+corner and decided nothing.
 
 5. CI
 =====

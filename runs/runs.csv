@@ -37,4 +37,4 @@ recheck_1_tda_100,2026-12-24,065b5d3,sign-off,0.274,0.000,0.089,0,0,,"signoff ru
 ci_3,2026-12-24,065b5d3,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 1,146 s (aim 1,200); bench in the simulator; sign-off's bench, mutant and coverage checks at -j 6 beside the layout steps ended last at 1,132 s"
 ci_4,2026-12-24,31543db,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 775 s (aim 1,200); sign-off bench, mutant and coverage checks at -j 12 beside the layout steps, ended at 764 s"
 recheck_1_tda_eco1,2026-12-24,cbd8022,sign-off,1.759,0.000,0.098,0,0,,"eco-layout-tda_eco1 from the rebuilt base (168 s), signoff run -j 6 (version 1.6d): SIGNOFF PASS, 31 checks, 3,530 s; final DEF 4a11176683e2d699 as release 1.1; mutants 29/30, control 19/20"
-recheck_1_tda_eco2,2026-12-24,dc9963f,sign-off,0.705,0.000,0.098,0,0,,"eco-layout-tda_eco2 from the rebuilt tda_eco1 (204 s), signoff run -j 8 (version 1.6d): SIGNOFF PASS, 31 checks, 3,691 s; final DEF 0084eefdda476568 as release 1.1; control mutants 19/20 (survivor 100, 20/20 in release run 2); hand-off views not rechecked"
+recheck_1_tda_eco2,2026-12-24,dc9963f,sign-off,0.705,0.000,0.098,0,0,,"eco-layout-tda_eco2 from the rebuilt tda_eco1 (204 s), signoff run -j 8 (version 1.6d): SIGNOFF PASS, 31 checks, 3,691 s; final DEF 0084eefdda476568 as release 1.1; control mutants 19/20 (survivor 100, 20/20 in release run 2); hand-off views built and checked at cb6a2b1: model check at each corner 5.3/2.7/1.9 ps, port slack within 4.6 ps"

@@ -44,9 +44,9 @@ and the grade were laid out again, equal bit for bit to release 1.1
 `SIGNOFF PASS` under the present sign-off command with release run 2's
 figures (`runs/recheck_1.rst`). `tda_eco2` was then edited again, equal bit
 for bit (0084eefdda476568), and gave `SIGNOFF PASS` (31 checks, setup
-+0.705 ns, hold +0.098 ns; control mutants 19 of 20, survivor 100), recorded
-in `runs/runs.csv` only; its hand-off views were not rebuilt or checked at
-every corner.
++0.705 ns, hold +0.098 ns; control mutants 19 of 20, survivor 100), and its
+hand-off views, built from that run at commit cb6a2b1, passed the model check
+at every corner and the port slack check (same record).
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -119,8 +119,9 @@ Closed:
   corner, and the pin table. The timing models agree with the routed block
   within 6.0 ps at ss (release run 2), and each corner's model with the block
   at its own corner within 5.2, 2.7 and 1.9 ps at ss, tt and ff on the base
-  and 6.0, 3.4 and 2.1 ps on the grade (`runs/recheck_1.rst`); a model of one corner read as another's fails the
-  check. A timer session on the delivered views alone gives every
+  and `tda_eco2` (5.3 ps at ss on `tda_eco2`) and 6.0, 3.4 and 2.1 ps on the
+  grade (`runs/recheck_1.rst`); a model of one corner read as another's fails
+  the check. A timer session on the delivered views alone gives every
   port's slack within 4.6 ps of sign-off's (`make handoff-check`, integration
   notes, sections 8.2, 8.4 and 10).
 - The speed grade `tda_100` (`clk` at 10.0 ns): a patched copy of `tda_eco2`
@@ -171,9 +172,6 @@ Open and limits:
   reported 1,631 s for commit 9d31065, where a clean-clone run here of commit
   f011ef8, which differs from it only in run records and this README, took
   1,522 s, so its figure may be about 7% above this one.
-- `tda_eco2`'s hand-off model has been checked only at ss (release run 2);
-  the per-corner model check has run on the base and the grade
-  (`runs/recheck_1.rst`). The next `make signoff` covers it.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level in release
