@@ -228,7 +228,9 @@ counted before the event. A pixel of L in the next cycle is not counted
 Each view holds up to eight accepted events that have not started, in
 addition to the one being executed. ``evt_ready`` is high when fewer than
 eight are held, counting an event transferred in the same cycle. It is low
-during a clk domain reset and while the view's banks are being cleared.
+during a clk domain reset, while the view's banks are being cleared, and in
+the first cycle after a clear ends, since it is registered from the cycle
+before; an event offered in that cycle is not transferred.
 While the view is off ``evt_ready`` is high however many events are held,
 since every event is then discarded. An event transferred in the first
 cycle of a bank clear that follows an enable is still discarded and counted

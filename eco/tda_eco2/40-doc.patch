@@ -1,10 +1,9 @@
 Specification of the event link with ready at six held events
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 76fb917..436ac83 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -67,13 +67,13 @@ evt_valid             in    An event is offered
+@@ -67,13 +67,13 @@
  evt_close             in    1 for a close of label ``evt_a``, 0 for a merge
  evt_a[3:0]            in    Merge: the label that stays (A). Close: the closed label
  evt_b[3:0]            in    Merge: the label that joins A and is freed (B). Close: unused
@@ -22,12 +21,14 @@ index 76fb917..436ac83 100644
  
  1.4 Descriptor link
  -------------------
-@@ -227,19 +227,20 @@ counted before the event. A pixel of L in the next cycle is not counted
+@@ -227,21 +227,21 @@
  
  Each view holds up to eight accepted events that have not started, in
  addition to the one being executed. ``evt_ready`` is high when fewer than
 -eight are held, counting an event transferred in the same cycle. It is low
--during a clk domain reset and while the view's banks are being cleared.
+-during a clk domain reset, while the view's banks are being cleared, and in
+-the first cycle after a clear ends, since it is registered from the cycle
+-before; an event offered in that cycle is not transferred.
 -While the view is off ``evt_ready`` is high however many events are held,
 -since every event is then discarded. An event transferred in the first
 -cycle of a bank clear that follows an enable is still discarded and counted
@@ -45,8 +46,9 @@ index 76fb917..436ac83 100644
 +offering within two cycles after ``evt_ready`` falls therefore has every
 +event taken (the integration notes).
 +
-+During a clk domain reset and while the view's banks are being cleared
-+``evt_ready`` is low and no event is transferred. The room for two further
++During a clk domain reset, while the view's banks are being cleared, and in
++the first cycle after a clear ends, ``evt_ready`` is low and no event is
++transferred; in that first cycle both are still formed from the clear. The room for two further
 +events ends together with ``evt_ready`` there, so an event offered in the
 +two cycles after a reset or a clear begins is not transferred. While the
 +view is off ``evt_ready`` is high however many events are held, since every
@@ -56,7 +58,7 @@ index 76fb917..436ac83 100644
  
  3.4 Colliding requests
  ----------------------
-@@ -253,7 +254,8 @@ Pixel and sequencer operations on one bank word     Both take effect in issue or
+@@ -255,7 +255,8 @@
                                                      at any distance between them.
  Pixel of a label that a merge is adding into (A)    Counted, on top of the merged counts
  Events that name busy labels                        Section 3.2

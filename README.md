@@ -158,12 +158,12 @@ Open and limits:
   project.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
-- In the first cycle after a view's bank clear ends, the event queue's room
-  is still the one formed in the refuse state, so an offer in that cycle is
-  not taken even with fewer than eight events held. The interface
-  specification does not state that cycle. It was found by reading the RTL
-  in the review of the grade's queue (design review, R27), is the same in
-  every revision, and is not tested at the ports.
+- In the first cycle after a view's bank clear ends, the event queue's ready
+  and room are still the ones formed in the clear, so an offer in that cycle
+  is not taken even with fewer than eight events held. It was found by
+  reading the RTL in the review of the grade's queue (design review, R27) and
+  is the same in every revision. The interface specification states it
+  (section 3.3), but no bench run checks that cycle at the ports.
 - CI (`.ci/run`, `make ci`) passed in 12 minutes 55 s on a clean clone of
   commit 31543db with an empty `HOME` and the machine otherwise idle, within
   its aim of 20 minutes (`runs/recheck_1.rst`). Sign-off's bench, mutant and
