@@ -86,7 +86,7 @@ and clock tree.
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid |
 | Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s) |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% |
 
 ## Status
@@ -147,12 +147,13 @@ Open and limits:
   (specification, verification section). Mutant 100, in the divider's digit
   selection, is equivalent by reasoning (same section). Sign-off's proof of it
   needs about the CPU time that sign-off allows, which varies from run to run,
-  so at `tda` and `tda_eco1` some runs prove it and draw a mutant that the
+  so at `tda`, `tda_eco1` and `tda_eco2` some runs prove it and draw a mutant that the
   testbench catches (20 of 20 in control logic) and others leave it a
   survivor (19 of 20), on the same design and draw. Release run 1 gave 19 of
   20 at `tda` and 20 of 20 at `tda_eco1`, the release run of commit
   55169ab the reverse (`runs/mutants_1.rst`), release run 2 19 of 20 at
-  both, and the three runs at `tda` in `runs/recheck_1.rst` 19 of 20.
+  both and 20 of 20 at `tda_eco2`, and the runs in `runs/recheck_1.rst` 19
+  of 20 at all three.
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
   project.
