@@ -88,3 +88,10 @@ reason = "The control word is held from one toggle flip to the next, and clk tak
 scheme = "qualified"
 from   = ["u_status.snapshot_data"]
 reason = "The snapshot copies are held until the next request, and the ring reads them only once the synchronized ack has completed the handshake."
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+[decks]
+density = true    # the kit's density rules on the filled GDS (integration notes, section 7)

@@ -108,3 +108,10 @@ max    = 150
 [[goal]]
 figure = "cells_moved"
 max    = 300
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+[decks]
+density = true    # the kit's density rules on the filled GDS (integration notes, section 7)
