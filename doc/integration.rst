@@ -170,8 +170,15 @@ the platform's fill rules, over the lower band and the arm (``flow/finish.tcl``)
 and the GDS carries the fill on each metal's fill datatype (28). The notch is
 left without fill. The chip fills around the block and in the notch.
 
-Density rules were not run at block level. The chip's density check, which
-reads the block's GDS with its fill, covers them.
+The sign-off's DRC check runs the kit's density deck on the filled GDS at
+every level. That deck bounds each layer's metal, drawn and fill together,
+from above over the block's whole boundary (at most 60% of it); the block
+holds 11.3% on li1, 17.2% on met1, 26.8% on met2, 22.7% on met3, 25.4% on
+met4 and 32.3% on met5, and the grade within 0.2 points of these (density
+run 1). The deck has no minimum and no windows, and the block's boundary
+includes the empty notch, so a minimum density or a density in windows,
+where the chip's rules ask for one, is for the chip's density check, which
+reads the block's GDS with its fill.
 
 8. Hand-off views
 =================

@@ -35,18 +35,22 @@ below).
 
 Since release 1.1 (commits e93979d to HEAD) the project's own runs use the
 team's tools: the testbench runs in the project's simulator, four-state from
-X, in place of Verilator, which sign-off still runs; the layout checks read
-the DEF in the layout tool in place of OpenROAD; the hand-off model check
-compares each corner's model, not the slow one alone; and CI runs sign-off's
-bench checks beside its layout steps. On this checkout the base, `tda_eco1`
-and the grade were laid out again, equal bit for bit to release 1.1
-(ee4daa43cc1e406f, 4a11176683e2d699 and df72ad3d60775788), and gave
+X, in place of Verilator, which sign-off still runs, and the layout checks
+read the DEF in the layout tool in place of OpenROAD. The hand-off model
+check compares each corner's model, not the slow one alone, and CI runs
+sign-off's bench checks beside its layout steps. On this checkout the base,
+`tda_eco1` and the grade were laid out again, equal bit for bit to release
+1.1 (ee4daa43cc1e406f, 4a11176683e2d699 and df72ad3d60775788), and gave
 `SIGNOFF PASS` under the present sign-off command with release run 2's
 figures (`runs/recheck_1.rst`). `tda_eco2` was then edited again, equal bit
 for bit (0084eefdda476568), and gave `SIGNOFF PASS` (31 checks, setup
 +0.705 ns, hold +0.098 ns; control mutants 19 of 20, survivor 100), and its
 hand-off views, built from that run at commit cb6a2b1, passed the model check
-at every corner and the port slack check (same record).
+at every corner and the port slack check (same record). Since commit 320a1b9
+sign-off's DRC check also runs the kit's density deck; those whole runs came
+before it, and the DRC check with it passed alone at all four levels on the
+same layouts (`runs/density_1.rst`). The interface specification now states
+the first cycle after a bank clear (section 3.3).
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -86,6 +90,7 @@ and clock tree.
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid |
 | Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s) |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
+| Metal density, the kit's density deck (density run 1) | at most 60% a layer | 11.3% to 32.3% | same | same | 11.4% to 32.3% |
 | Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% |
 
@@ -140,8 +145,12 @@ Open and limits:
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
   every corner with a 10% derate, so every SRAM slack is an estimate, and the
   SRAMs' power is the specification's 5 mW each plus what their view states.
-- Metal density rules were not run at block level. The block fills met1 to
-  met5, and the chip's density check covers it (integration notes, section 7).
+- Density at block level is only the kit's density deck, which sign-off runs
+  in its DRC check since commit 320a1b9: it bounds each layer's metal from
+  above over the whole block (at most 60%; the block holds 11% to 32%) and
+  has no minimum and no windows. No whole sign-off has run with it yet; its
+  DRC check passed alone at every level (`runs/density_1.rst`). A windowed
+  or minimum density is for the chip's check (integration notes, section 7).
 - One mutant survives in every revision: the descriptor clock gate's test
   enable held on, which changes only power, and no port can tell it apart
   (specification, verification section). Mutant 100, in the divider's digit
