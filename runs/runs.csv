@@ -38,3 +38,7 @@ ci_3,2026-12-24,065b5d3,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, mac
 ci_4,2026-12-24,31543db,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 775 s (aim 1,200); sign-off bench, mutant and coverage checks at -j 12 beside the layout steps, ended at 764 s"
 recheck_1_tda_eco1,2026-12-24,cbd8022,sign-off,1.759,0.000,0.098,0,0,,"eco-layout-tda_eco1 from the rebuilt base (168 s), signoff run -j 6 (version 1.6d): SIGNOFF PASS, 31 checks, 3,530 s; final DEF 4a11176683e2d699 as release 1.1; mutants 29/30, control 19/20"
 recheck_1_tda_eco2,2026-12-24,dc9963f,sign-off,0.705,0.000,0.098,0,0,,"eco-layout-tda_eco2 from the rebuilt tda_eco1 (204 s), signoff run -j 8 (version 1.6d): SIGNOFF PASS, 31 checks, 3,691 s; final DEF 0084eefdda476568 as release 1.1; control mutants 19/20 (survivor 100, 20/20 in release run 2); hand-off views built and checked at cb6a2b1: model check at each corner 5.3/2.7/1.9 ps, port slack within 4.6 ps"
+density_1_tda,2026-12-24,320a1b9,drc,,,,,0,,"signoff run --only drc -j 4 with the kit's density deck (version 1.6d), final DEF ee4daa43cc1e406f: DRC check pass in 3,568 s; density deck no marker, metal 11.3-32.3% a layer against 60%"
+density_1_tda_eco1,2026-12-24,320a1b9,drc,,,,,0,,"signoff run --only drc -j 4 with the kit's density deck, final DEF 4a11176683e2d699: DRC check pass in 3,557 s; density deck no marker"
+density_1_tda_eco2,2026-12-24,320a1b9,drc,,,,,0,,"signoff run --only drc -j 4 with the kit's density deck, final DEF 0084eefdda476568: DRC check pass in 3,534 s; density deck no marker"
+density_1_tda_100,2026-12-24,320a1b9,drc,,,,,0,,"signoff run --only drc -j 4 with the kit's density deck, final DEF df72ad3d60775788: DRC check pass in 3,407 s; density deck no marker, metal 11.4-32.3% a layer"
