@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test saturation lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
+.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/sim.mk
@@ -34,6 +34,13 @@ saturation:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module tda \
 	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/models/*.v
+
+# The reset run at the end of a bank clear, in the base, tda_eco2 and the
+# grade, with a probe in each event queue, and on a queue that takes the
+# event there (interface specification, section 3.3)
+clear-end: eco-src
+	$(PYTHON) scripts/clear_end.py
+	bash scripts/test_clear_end.sh
 
 # Test inputs and expected values from the reference model
 cases:
@@ -92,6 +99,7 @@ ci-rest:
 	signoff run $(CONFIG) --early build/tda/flow/placed.def --out $(CI_OUT)/early
 	$(MAKE) test
 	$(MAKE) eco-test
+	$(MAKE) clear-end
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 
 # Grid feed points of the sign-off, generated from the routed layout
@@ -108,7 +116,7 @@ power-sources: flow-final
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
 # options to each sign-off run (--release applies the release bars).
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = checks saturation flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
+SIGNOFF_CHECKS  = checks saturation clear-end flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
 
 signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \

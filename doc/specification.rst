@@ -998,6 +998,23 @@ seven held events (``evt_ready`` high with six held, reported at cycle 4,205),
 and an event at seven held transferred but not queued (a busy label that no
 event frees, at cycle 18,285).
 
+In the first cycle after a bank clear ends, ``evt_ready`` and the room are
+still the ones formed in the clear, so no event is taken there in any
+revision (interface specification, section 3.3; design review, R27).
+``make clear-end`` (``scripts/clear_end.py``) shows that ``test=resets``
+tests that cycle at the ports: it runs the revision's reset run with a probe
+bound into each event queue, outside the bench, that counts the offers in
+that cycle and the transfers. In the base, ``tda_eco2`` and ``tda_100`` each
+view met 65 clear ends in the run and was offered an event at four of them,
+none taken and ``evt_ready`` low, and the four were taken in the next cycle.
+A copy of the queue that also takes an event in a normal-mode cycle while
+the queue is empty, which after a clear is only that first cycle, took the
+four offers, and the reset run failed on it in every revision (a busy label
+that no event frees, from cycle 550 at 12.5 ns). The check fails when a run
+fails on the design, when a view meets no offer there or one is taken, and
+when the copy's run passes; its own test gives it the queue unchanged as the
+copy and requires it to fail.
+
 14.4 Count saturation
 ---------------------
 

@@ -22,9 +22,9 @@ RUN_TIMEOUT_S = 300
 SIMULATOR = os.environ.get("BENCH_SIM", "verilator")
 
 
-def sources(design, bench):
+def sources(design, bench, root=ROOT):
     models = sorted(os.path.join("tb", "models", name)
-                    for name in os.listdir(os.path.join(ROOT, "tb", "models")) if name.endswith(".v"))
+                    for name in os.listdir(os.path.join(root, "tb", "models")) if name.endswith(".v"))
     options = ["--top-module", bench["top"]]
     if bench.get("timescale"):
         options += ["--timescale", bench["timescale"]]

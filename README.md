@@ -50,7 +50,8 @@ at every corner and the port slack check (same record). Since commit 320a1b9
 sign-off's DRC check also runs the kit's density deck; those whole runs came
 before it, and the DRC check with it passed alone at all four levels on the
 same layouts (`runs/density_1.rst`). The interface specification now states
-the first cycle after a bank clear (section 3.3).
+the first cycle after a bank clear (section 3.3), and `make clear-end`, run by
+CI and `make signoff`, shows that the bench's reset run tests it.
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
@@ -136,6 +137,13 @@ Closed:
   `runs/grade_3.rst`; setup +0.274 ns, hold +0.089 ns at sign-off.
 - Mutant figures: why control logic reads 19 or 20 of 20 from run to run
   (`runs/mutants_1.rst`).
+- The first cycle after a view's bank clear ends, where the event queue's
+  ready and room are still the ones formed in the clear (found by reading
+  the RTL, design review R27): the interface specification states it
+  (section 3.3), and `make clear-end` shows that the bench's reset run offers
+  an event in that cycle in the base, `tda_eco2` and `tda_100`, none is
+  taken, and the run fails on a queue that takes it (specification, section
+  14.3).
 - A late segmenter at the start of a `clk` reset or a bank clear, where ready
   and the room for the last two entries close together: `test=late_segmenter`
   in the second ECO's bench, passing on `tda_eco2` and `tda_100`
@@ -168,12 +176,6 @@ Open and limits:
   project.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
-- In the first cycle after a view's bank clear ends, the event queue's ready
-  and room are still the ones formed in the clear, so an offer in that cycle
-  is not taken even with fewer than eight events held. It was found by
-  reading the RTL in the review of the grade's queue (design review, R27) and
-  is the same in every revision. The interface specification states it
-  (section 3.3), but no bench run checks that cycle at the ports.
 - CI (`.ci/run`, `make ci`) passed in 12 minutes 55 s on a clean clone of
   commit 31543db with an empty `HOME` and the machine otherwise idle, within
   its aim of 20 minutes (`runs/recheck_1.rst`). Sign-off's bench, mutant and
@@ -199,6 +201,7 @@ Netgen, the sky130A kit under `$PDK_ROOT`, OpenROAD-flow-scripts under
 |---|---|
 | `make test` | Builds the testbench and runs every bench run (the project's test command) |
 | `make saturation` | Saturates N, a pair count and 16-bit bins over 1,030 lines, against the model |
+| `make clear-end` | The reset run with a probe in each event queue at the end of a bank clear, in three revisions, and on a queue that takes the event there |
 | `make synth` | Synthesizes the flat netlist into `build/tda/synth/` |
 | `make equivalence` | Proves the synthesized netlist equal to the RTL |
 | `make flow-place` | Floorplan, macros, pins, grid, scan swap and placement |
