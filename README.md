@@ -181,9 +181,9 @@ Open and limits:
   its aim of 20 minutes (`runs/recheck_1.rst`). Sign-off's bench, mutant and
   coverage checks, which build the bench in Verilator, run beside the layout
   steps and are the longest path (12.7 minutes at 12 cores). The CI service
-  reported 1,631 s for commit 9d31065, where a clean-clone run here of commit
-  f011ef8, which differs from it only in run records and this README, took
-  1,522 s, so its figure may be about 7% above this one.
+  reported 782 s for commit cb6a2b1 and 1,631 s for commit 9d31065, where a clean-clone run here of
+  commit f011ef8, which differs from it only in run records and this README,
+  took 1,522 s.
 - `make -n signoff` is not a dry run: make runs the ECO copies' recipes, which
   call make, and they copy and patch the checkout again.
 - Under the release bars nothing was reported open at any level in release
