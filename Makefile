@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test power-sources signoff-quick signoff clean
+.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test equivalence-final power-sources signoff-quick signoff clean
 .DEFAULT_GOAL := test
 
 include tools/sim.mk
@@ -102,6 +102,11 @@ ci-rest:
 	$(MAKE) clear-end
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 
+# The routed netlist proved equal to the RTL. Sign-off's own RTL check leaves
+# some compare points of the lanes' multipliers to random cycles.
+equivalence-final: flow-final
+	$(MAKE) equivalence EQ_NETLIST=$(ROOT)/build/tda/flow/final.v
+
 # Grid feed points of the sign-off, generated from the routed layout
 power-sources: flow-final
 	$(PYTHON) scripts/power_sources.py build/tda/flow/final.def build/tda/power_sources.toml
@@ -116,7 +121,7 @@ power-sources: flow-final
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
 # options to each sign-off run (--release applies the release bars).
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = checks saturation clear-end flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
+SIGNOFF_CHECKS  = checks saturation clear-end equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
 
 signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \
