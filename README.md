@@ -49,7 +49,11 @@ hand-off views, built from that run at commit cb6a2b1, passed the model check
 at every corner and the port slack check (same record). Since commit 320a1b9
 sign-off's DRC check also runs the kit's density deck; those whole runs came
 before it, and the DRC check with it passed alone at all four levels on the
-same layouts (`runs/density_1.rst`). The interface specification now states
+same layouts (`runs/density_1.rst`); whole sign-offs with it then passed at
+`tda` and `tda_100` with the same figures (`runs/recheck_2.rst`), and the
+routed netlists of both were proved equal to their RTL (`make
+equivalence-final`), where sign-off's RTL check leaves about 420 compare
+points of the lanes' contrast products to random cycles. The interface specification now states
 the first cycle after a bank clear (section 3.3), and `make clear-end`, run by
 CI and `make signoff`, shows that the bench's reset run tests it.
 
@@ -89,7 +93,7 @@ and clock tree.
 | Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,828 (32,228 synthesized) |
 | ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | |
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid |
-| Equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s) |
+| Equivalence with the RTL | proved | proved (routed netlist, recheck run 2) | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s; routed netlist, recheck run 2) |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
 | Metal density, the kit's density deck (density run 1) | at most 60% a layer | 11.3% to 32.3% | same | same | 11.4% to 32.3% |
 | Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 20 of 20 |
@@ -156,9 +160,10 @@ Open and limits:
 - Density at block level is only the kit's density deck, which sign-off runs
   in its DRC check since commit 320a1b9: it bounds each layer's metal from
   above over the whole block (at most 60%; the block holds 11% to 32%) and
-  has no minimum and no windows. No whole sign-off has run with it yet; its
-  DRC check passed alone at every level (`runs/density_1.rst`). A windowed
-  or minimum density is for the chip's check (integration notes, section 7).
+  has no minimum and no windows. Its DRC check passed alone at every level
+  (`runs/density_1.rst`), and whole sign-offs with it passed at `tda` and
+  `tda_100` (`runs/recheck_2.rst`). A windowed or minimum density is for the
+  chip's check (integration notes, section 7).
 - One mutant survives in every revision: the descriptor clock gate's test
   enable held on, which changes only power, and no port can tell it apart
   (specification, verification section). Mutant 100, in the divider's digit
@@ -170,7 +175,12 @@ Open and limits:
   20 at `tda` and 20 of 20 at `tda_eco1`, the release run of commit
   55169ab the reverse (`runs/mutants_1.rst`), release run 2 19 of 20 at
   both and 20 of 20 at `tda_eco2`, and the runs in `runs/recheck_1.rst` 19
-  of 20 at all three.
+  of 20 at all three. At `tda_100` sign-off's run of recheck run 2 set
+  mutant 100 aside by a rule of its own, without proof, whose stated reason
+  (a RAM's idle pins, unused reads, word order or scan mode) does not fit a
+  divider condition, and drew another, so the grade's 20 of 20 rests on
+  that rule; why the rule took it there and not at the base was not found
+  (`runs/recheck_2.rst`).
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
   project.
@@ -204,6 +214,7 @@ Netgen, the sky130A kit under `$PDK_ROOT`, OpenROAD-flow-scripts under
 | `make clear-end` | The reset run with a probe in each event queue at the end of a bank clear, in three revisions, and on a queue that takes the event there |
 | `make synth` | Synthesizes the flat netlist into `build/tda/synth/` |
 | `make equivalence` | Proves the synthesized netlist equal to the RTL |
+| `make equivalence-final` | Proves the routed netlist equal to the RTL |
 | `make flow-place` | Floorplan, macros, pins, grid, scan swap and placement |
 | `make flow-check`, `make check-placed` | Hold the placed layout to the floorplan, scan and constraint targets |
 | `make flow-final` | Clock trees, routing, fill and GDS of the base |
