@@ -50,7 +50,7 @@ at every corner and the port slack check (same record). Since commit 320a1b9
 sign-off's DRC check also runs the kit's density deck; those whole runs came
 before it, and the DRC check with it passed alone at all four levels on the
 same layouts (`runs/density_1.rst`); whole sign-offs with it then passed at
-`tda` and `tda_100` with the same figures (`runs/recheck_2.rst`), and the
+`tda`, `tda_eco2` and `tda_100` with the same figures (`runs/recheck_2.rst`), and the
 routed netlists of both were proved equal to their RTL (`make
 equivalence-final`), where sign-off's RTL check leaves about 420 compare
 points of the lanes' contrast products to random cycles. The interface specification now states
@@ -161,8 +161,9 @@ Open and limits:
   in its DRC check since commit 320a1b9: it bounds each layer's metal from
   above over the whole block (at most 60%; the block holds 11% to 32%) and
   has no minimum and no windows. Its DRC check passed alone at every level
-  (`runs/density_1.rst`), and whole sign-offs with it passed at `tda` and
-  `tda_100` (`runs/recheck_2.rst`). A windowed or minimum density is for the
+  (`runs/density_1.rst`), and whole sign-offs with it passed at `tda`,
+  `tda_eco2` and `tda_100` (`runs/recheck_2.rst`); `tda_eco1` had its DRC
+  check alone. A windowed or minimum density is for the
   chip's check (integration notes, section 7).
 - One mutant survives in every revision: the descriptor clock gate's test
   enable held on, which changes only power, and no port can tell it apart
@@ -179,7 +180,8 @@ Open and limits:
   mutant 100 aside by a rule of its own, without proof, whose stated reason
   (a RAM's idle pins, unused reads, word order or scan mode) does not fit a
   divider condition, and drew another, so the grade's 20 of 20 rests on
-  that rule; why the rule took it there and not at the base was not found
+  that rule; why the rule took it there and not at the base or `tda_eco2`
+  was not found
   (`runs/recheck_2.rst`).
 - Neither ECO adds a register, so the ECO script's path for new flops (scan
   flop on an existing clock leaf and chain) ran only on a variant outside the
