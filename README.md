@@ -50,12 +50,15 @@ at every corner and the port slack check (same record). Since commit 320a1b9
 sign-off's DRC check also runs the kit's density deck; those whole runs came
 before it, and the DRC check with it passed alone at all four levels on the
 same layouts (`runs/density_1.rst`); whole sign-offs with it then passed at
-`tda`, `tda_eco2` and `tda_100` with the same figures (`runs/recheck_2.rst`), and the
-routed netlists of both were proved equal to their RTL (`make
-equivalence-final`), where sign-off's RTL check leaves about 420 compare
-points of the lanes' contrast products to random cycles. The interface specification now states
-the first cycle after a bank clear (section 3.3), and `make clear-end`, run by
-CI and `make signoff`, shows that the bench's reset run tests it.
+`tda`, `tda_eco2` and `tda_100` with the same figures (`runs/recheck_2.rst`),
+and the routed netlists of the base and the grade were proved equal to their
+RTL (`make equivalence-final`), where sign-off's RTL check leaves about 420
+compare points of the lanes' contrast products to random cycles. The
+interface specification now states the first cycle after a bank clear
+(section 3.3), and `make clear-end`, run by CI and `make signoff`, shows that
+the bench's reset run tests it. No clean-clone `make signoff` of a commit
+after release 1.1 was run (about five hours on this machine); the levels were
+signed off one at a time, as above.
 
 Release 1.0 is commit 937d127. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
 on a clean clone of commit b53132a rebuilt every level from the checkout in
