@@ -49,11 +49,11 @@ Verilator, and passed in every sign-off run below.
 ===================================
 
 The floorplan check, the placed layout check and the ECO room figures, with
-their tests, ran in OpenROAD until commit c8b8522 and now run in laypnr
+their tests, ran in OpenROAD until commit c8b8522 and now run in the layout tool
 through the command that ``tools/checks.mk`` exports. On the base layout
 (final DEF ee4daa43cc1e406f) each of the three checks printed the same lines
 in both tools (compared with diff, less the tools' banners and file read
-notes). In laypnr the checks passed (8, 6 and 1 checks) and their tests
+notes). In the layout tool the checks passed (8, 6 and 1 checks) and their tests
 passed (4, 3 and 2 cases). A test script started without the command stops
 with '0 passed, 1 failed'.
 
