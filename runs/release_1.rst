@@ -2,13 +2,14 @@
 Release run 1: make signoff from a clean checkout
 =====================================================
 
-Release 1.0 was judged by one ``make signoff SIGNOFF_FLAGS="--release -j 6"``
-on a fresh clone of commit b53132a, with an empty build folder and the flow at
-8 threads. The target rebuilt the base to GDS and signed it off, then edited
-the routed base into ``tda_eco1`` and that into ``tda_eco2``, signing off
-each, and then ran the own checks and built both revisions' hand-off views.
-Every sign-off ran with the release bars, under which no item may be open,
-and ``signoff/pending`` was empty.
+Release 1.0 is commit 937d127. It was judged by one
+``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a fresh clone of commit
+b53132a, with an empty build folder and the flow at 8 threads. The target
+rebuilt the base to GDS and signed it off, then edited the routed base into
+``tda_eco1`` and that into ``tda_eco2``, signing off each, and then ran the
+own checks and built both revisions' hand-off views. Every sign-off ran with
+the release bars, under which no item may be open, and ``signoff/pending``
+was empty.
 
 1. Verdicts
 ===========

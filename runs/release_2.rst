@@ -2,7 +2,11 @@
 Release run 2: make signoff from a clean checkout
 =====================================================
 
-Release 1.1 was judged by one ``make signoff SIGNOFF_FLAGS="--release -j 6"``
+Release 1.1 is commit 7134115. It holds release 1.0's three revisions, the
+100 MHz grade ``tda_100``, stand-alone SDCs in the hand-off views, and the
+second ECO's late segmenter bench run.
+
+The release was judged by one ``make signoff SIGNOFF_FLAGS="--release -j 6"``
 on a fresh clone of commit 7134115, with an empty build folder, an empty
 ``HOME`` and the flow at its pinned thread counts, on 15 cores with nothing
 else running. The target rebuilt the base to GDS and signed it off, edited the
@@ -110,3 +114,49 @@ about 30 to 40 minutes one after the other (DRC and the mutants the longest
 checks), the layouts a few minutes each, and the own checks and the three
 hand-offs the last 30 minutes. The folder ``build/`` of the clean clone held
 24 GB at the end.
+
+4. Work since the release
+=========================
+
+The commits after release 1.1 (e93979d to 4741a28) change neither the design
+nor the layouts of its four levels. The project's own runs use the team's
+tools since then (``tools/README.rst``). The testbench runs in the project's
+simulator, four-state from X, in place of Verilator, which sign-off still
+runs, and the layout checks read the DEF in the layout tool in place of
+OpenROAD. The hand-off model check compares each corner's model with the
+block, not the slow one alone, and CI runs sign-off's bench checks beside its
+layout steps.
+
+On that checkout the base, ``tda_eco1`` and the grade were laid out again,
+equal bit for bit to release 1.1 (ee4daa43cc1e406f, 4a11176683e2d699 and
+df72ad3d60775788), and gave ``SIGNOFF PASS`` under the present sign-off
+command with this run's figures (``runs/recheck_1.rst``). ``tda_eco2`` was
+then edited again, equal bit for bit (0084eefdda476568), and gave
+``SIGNOFF PASS`` (31 checks, setup +0.705 ns, hold +0.098 ns, control mutants
+19 of 20 with survivor 100). Its hand-off views, built from that run at commit
+cb6a2b1, passed the model check at every corner and the port slack check
+(same record).
+
+Since commit 320a1b9 sign-off's DRC check also runs the kit's density deck.
+The whole runs above came before it. The DRC check with the deck passed alone
+at all four levels on the same layouts (``runs/density_1.rst``), and whole
+sign-offs with it then passed at ``tda``, ``tda_eco2`` and ``tda_100`` with
+the same figures (``runs/recheck_2.rst``). The routed netlists of the base
+and the grade were proved equal to their RTL (``make equivalence-final``),
+because sign-off's RTL check leaves about 420 compare points of the lanes'
+contrast products to random cycles.
+
+The control mutant figure at ``tda``, ``tda_eco1`` and ``tda_eco2`` has
+varied between 19 and 20 of 20 on the same design and draw, as
+``runs/mutants_1.rst`` explains. Release run 1 gave 19 of 20 at ``tda`` and
+20 of 20 at ``tda_eco1``, the release run of commit 55169ab the reverse,
+release run 2 19 of 20 at both and 20 of 20 at ``tda_eco2``, and the runs of
+recheck run 1 19 of 20 at all three.
+
+The interface specification now states the first cycle after a bank clear
+(section 3.3), and ``make clear-end``, which CI and ``make signoff`` run,
+shows that the bench's reset run tests it.
+
+No clean-clone ``make signoff`` of a commit after release 1.1 was run. It
+takes about five hours on this machine, so the levels were signed off one at
+a time, as above.
