@@ -131,3 +131,36 @@ eco-room: $(CHECKS_OUT)/eco_room.rpt
 eco-room-test: $(CHECKS_OUT)/eco_room_test.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
 checks: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The layout against its config's spare plan. A config without a plan passes
+# only a layout without spare cells.
+SPARES_DEF    ?= $(FLOW_OUT)/placed.def
+SPARES_CONFIG ?= $(CHECKS_ROOT)/flow/config.mk
+SPARES_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+SPARES_LEF    := $(CHECKS_FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SPARES_INPUTS  = $(SPARES_DEF) $(SPARES_CONFIG) $(SPARES_CHAINS) $(SPARES_LEF) $(CHECKS_MAKE) \
+                 $(CHECKS_ROOT)/scripts/check_spares.py
+
+$(CHECKS_HASH)/check_spares.hash: checks-force
+	$(call checks_hash,$(SPARES_INPUTS),python3 --version)
+
+$(CHECKS_HASH)/check_spares_test.hash: checks-force
+	$(call checks_hash,$(SPARES_INPUTS) $(CHECKS_ROOT)/scripts/test_check_spares.sh,python3 --version)
+
+$(CHECKS_OUT)/check_spares.rpt: $(CHECKS_HASH)/check_spares.hash
+	$(call checks_run,python3 scripts/check_spares.py $(SPARES_DEF) $(SPARES_CONFIG) \
+	  --chains $(SPARES_CHAINS) --lef $(SPARES_LEF))
+
+$(CHECKS_OUT)/check_spares_test.rpt: $(CHECKS_HASH)/check_spares_test.hash
+	$(call checks_run,FLOW_HOME=$(CHECKS_FLOW_HOME) bash scripts/test_check_spares.sh \
+	  $(SPARES_DEF) $(SPARES_CONFIG) $(SPARES_CHAINS))
+
+.PHONY: check-spares check-spares-test
+check-spares: $(CHECKS_OUT)/check_spares.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+check-spares-test: $(CHECKS_OUT)/check_spares_test.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
