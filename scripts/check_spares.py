@@ -248,6 +248,7 @@ def main():
         if "TDA_SPARE_MIX" in settings:
             mix = read_mix(setting(settings, "TDA_SPARE_MIX"))
             reach = float(setting(settings, "TDA_SPARE_REACH"))
+            planned_clusters = int(setting(settings, "TDA_SPARE_CLUSTERS"))
             tie_master = setting(settings, "TDA_TIE_CELL")
             for master in [CELL_PREFIX + cell_type for cell_type in mix] + [tie_master]:
                 if master not in masters:
@@ -299,6 +300,8 @@ def main():
         fault("numbering", f"clusters run to {numbers[-1]} without {', '.join(f'{number:02d}' for number in missing)}")
     if not clusters:
         fault("clusters", "the DEF holds no spare cluster")
+    elif len(clusters) != planned_clusters:
+        fault("clusters", f"the DEF holds {len(clusters)} clusters, the plan {planned_clusters}")
     spares = {name for members in clusters.values() for name in members.values()}
 
     # Types, tie cell and placement status

@@ -164,3 +164,8 @@ check-spares: $(CHECKS_OUT)/check_spares.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
 check-spares-test: $(CHECKS_OUT)/check_spares_test.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
+
+# The routed layout against the same plan, with a report of its own
+.PHONY: check-spares-final
+check-spares-final:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-spares SPARES_DEF=$(FLOW_OUT)/final.def CHECKS_OUT=$(CHECKS_OUT)/final

@@ -67,8 +67,8 @@ expect() {
 # Unchanged layout
 expect unchanged "" "$def" "$config" "${chain_option[@]}"
 
-# The lowest cluster and a spare flop of it
-cluster=$(grep -oE '^ *- spare_[0-9]{2}_tie ' "$def" | awk '{ print $2 }' | sort | head -n 1)
+# The highest cluster, which only the planned count shows missing, and a spare flop of it
+cluster=$(grep -oE '^ *- spare_[0-9]{2}_tie ' "$def" | awk '{ print $2 }' | sort | tail -n 1)
 cluster=${cluster%_tie}
 if [ -z "$cluster" ]; then
   echo "FAIL the layout holds no spare cluster, so no broken copy can be made"
