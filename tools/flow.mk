@@ -51,7 +51,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_HASH)/synth.hash $(FLOW_HASH)/pin_order.rst \
                         $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl notch.tcl scan_swap.tcl macros.tcl pins.tcl \
                           tap_check.tcl pdn.tcl grid_check.tcl write_def.tcl)
 FLOW_PLACE_INPUTS     = $(FLOW_HASH)/floorplan.hash \
-                        $(addprefix $(FLOW_ROOT)/flow/,channel_mouths.tcl scan_stitch.tcl padding.tcl)
+                        $(addprefix $(FLOW_ROOT)/flow/,channel_mouths.tcl scan_stitch.tcl padding.tcl spares.tcl spares_fix.tcl)
 FLOW_REPORT_INPUTS    = $(FLOW_HASH)/place.hash $(FLOW_ROOT)/flow/placed_report.tcl
 FLOW_IMAGE_INPUTS     = $(FLOW_HASH)/place.hash $(FLOW_ROOT)/flow/image.tcl
 FLOW_CTS_INPUTS       = $(FLOW_HASH)/place.hash $(FLOW_ROOT)/constraints/tda_shift.sdc \
@@ -220,6 +220,14 @@ $(FLOW_REPORTS)/clock.rpt: $(FLOW_OUT)/final.def
 	cat $(foreach corner,$(FLOW_CORNERS),$(FLOW_REPORTS)/clock_5_route_$(corner).rpt) > $@
 	cat $@
 
+# The clk tree level by level at ss, after the tree and after routing
+$(FLOW_REPORTS)/clock_levels.rpt: $(FLOW_OUT)/final.def $(FLOW_ROOT)/flow/clock_levels.tcl
+	for stage in 4_cts 5_route; do \
+	  FLOW_STAGE=$$stage FLOW_CORNER=ss_100C_1v60 $(FLOW_TOOL) $(FLOW_ROOT)/flow/clock_levels.tcl \
+	    > $(FLOW_REPORTS)/clock_levels_$$stage.log 2>&1 || { tail -20 $(FLOW_REPORTS)/clock_levels_$$stage.log; exit 1; }; \
+	done
+	cat $(FLOW_REPORTS)/clock_levels_4_cts_ss_100C_1v60.rpt $(FLOW_REPORTS)/clock_levels_5_route_ss_100C_1v60.rpt > $@
+
 # Chains of the routed design, traced from each scan_in, against the list
 $(FLOW_REPORTS)/scan_trace.rpt: $(FLOW_OUT)/final.def
 	FLOW_STAGE=5_route TDA_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt $(FLOW_TOOL) $(FLOW_ROOT)/flow/scan_trace.tcl > $@.log 2>&1 \
@@ -258,7 +266,8 @@ flow-image:     $(FLOW_ROOT)/doc/images/placed.png
 flow-cts:       $(FLOW_OUT)/cts.def
 flow-grt:       $(FLOW_OUT)/grt.def
 flow-route:     $(FLOW_OUT)/routed.def
-flow-final:     $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_REPORTS)/clock.rpt $(FLOW_REPORTS)/scan_trace.rpt
+flow-final:     $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds $(FLOW_REPORTS)/clock.rpt $(FLOW_REPORTS)/clock_levels.rpt \
+                $(FLOW_REPORTS)/scan_trace.rpt
 flow-pictures:  $(FLOW_ROOT)/doc/images/routed.png
 
 flow-check: $(FLOW_OUT)/placed.def
