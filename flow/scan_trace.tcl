@@ -170,11 +170,23 @@ if {[llength $listed] != [llength $traced]} {
   incr faults
 }
 
+# Spare flops whose scan input is still tied low stay out of the chains
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL"} {
+    continue
+  }
+  set net [$scan_input getNet]
+  if {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_low [$net getName]]} {
+    incr spares
+  } else {
     incr flops
   }
+}
+if {$spares > 0} {
+  puts "Spare flops tied off, on no chain: $spares"
 }
 if {$flops != [llength $traced]} {
   puts "FAIL [expr {$flops - [llength $traced]}] of $flops scan flops are on no chain"
