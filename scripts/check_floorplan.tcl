@@ -468,12 +468,20 @@ if {$faults > 0} {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_faults 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
   if {$iterm eq "NULL" || ![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
     continue
   }
   set net [$iterm getNet]
+
+  # Spare flops keep their scan enable on the cluster's tie net until an ECO
+  # takes them
+  if {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_*_low [$net getName]]} {
+    incr spare_flops
+    continue
+  }
   set inverted 0
   for {set depth 0} {$depth < 30 && $net ne "NULL" && $net ne $scan_enable} {incr depth} {
     set driver [$net getFirstOutput]
@@ -491,6 +499,9 @@ foreach inst [$block getInsts] {
 }
 if {$enable_faults > 0} {
   lappend notes "$enable_faults scan enables not fed from scan_en"
+}
+if {$spare_flops > 0} {
+  lappend notes "$spare_flops spare flops tied off"
 }
 incr faults $enable_faults
 verdict scan $faults "$flops flops, all scan flops on scan_en[expr {$notes eq "" ? "" : ": [join $notes {, }]"}]"

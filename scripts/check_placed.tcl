@@ -56,6 +56,26 @@ if {$unmatched} {
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -generated_clocks
 set setup_text [sta::redirect_string_end]
+
+# Spare flops have their clock pin on the cluster's tie net, so they are
+# the only registers that may be reported unclocked
+set spare_pins 0
+set kept {}
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^\s*(spare_\d+_\d+)/CLK\s*$} $line -> name]} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+      incr spare_pins
+      continue
+    }
+  }
+  lappend kept $line
+}
+set setup_text [join $kept "\n"]
+regsub -line "^Warning: There are $spare_pins unclocked register/latch pins\\.\\s*$" $setup_text "" setup_text
+if {$spare_pins > 0} {
+  puts "NOTE constrained: $spare_pins clock pins of spare flops tied low, unclocked by the spare plan"
+}
 set setup_lines [regexp -all -line {\S} $setup_text]
 verdict constrained $setup_lines "check_setup reports [expr {$setup_lines ? "these lines" : "nothing"}]"
 if {$setup_lines} {
