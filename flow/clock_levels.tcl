@@ -25,6 +25,8 @@ read_sdc $root/constraints/tda_func.sdc
 source $::env(FLOW_PARASITICS)
 if {[string match 5_route* $stage]} {
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $reports/clock_levels_${stage}_$corner.spef
+  read_spef $reports/clock_levels_${stage}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -101,6 +103,9 @@ while {[llength $nets] > 0} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match *__diode_* $master]} {
+        continue
+      }
       set out    [output_of $inst]
       if {[regexp {__s?dlclkp_} $master] && $out ne "NULL"} {
         set branch_of([$out getNet]) [$inst getName]
@@ -124,7 +129,7 @@ while {[llength $nets] > 0} {
   }
   set mean [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
   lappend rows [list $level $wire $mean $masters $sink_count]
-  set nets $next
+  set nets [lsort -unique $next]
 }
 
 # -----------------------------------------------------------------------------
