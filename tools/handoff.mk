@@ -11,7 +11,7 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # The SRAMs and their views are the same in every revision, so the base
 # flow's LEF copies and the SRAM Liberty copies serve all of them. The speed
 # grade is a layout of its own in its patched copy, whose constraints carry
-# its period.
+# its period, and its metal-only ECO takes the constraints of its own copy.
 
 REV ?= base
 ifeq ($(REV),base)
@@ -20,6 +20,9 @@ HANDOFF_LEVEL       ?= tda
 else ifeq ($(REV),tda_100)
 HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/tda_100/src/build/tda/flow
 HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/build/eco/tda_100/src/constraints
+else ifeq ($(REV),tda_100_eco3)
+HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)/flow
+HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/build/eco/$(REV)/src/constraints
 else
 HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)/flow
 endif
