@@ -101,6 +101,7 @@ ci-rest:
 	$(MAKE) eco-test
 	$(MAKE) clear-end
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
+	$(MAKE) grade-spares
 
 # The routed netlist proved equal to the RTL. Sign-off's own RTL check leaves
 # some compare points of the lanes' multipliers to random cycles.
