@@ -1,0 +1,611 @@
+# -----------------------------------------------------------------------------
+# eco_metal.tcl: metal-only ECO on spare cells of a routed database
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_patch.tcl]
+source [file join [file dirname [info script]] eco_spares.tcl]
+
+set root    $::env(FLOW_ROOT)
+set out     $::env(ECO_OUT)
+set reports $out/reports
+set prefix  $::env(ECO_PREFIX)
+file mkdir $reports
+set summary [open $reports/eco.rpt w]
+set failures {}
+proc note {text} {
+  puts $::summary $text
+  flush $::summary
+  puts $text
+}
+proc fail {text} {
+  lappend ::failures $text
+  note "FAIL: $text"
+}
+
+# -----------------------------------------------------------------------------
+# Libraries and database
+# -----------------------------------------------------------------------------
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corners {
+  ss_100C_1v60 {sky130_fd_sc_hd__ss_100C_1v60.lib max}
+  tt_025C_1v80 {sky130_fd_sc_hd__tt_025C_1v80.lib nom}
+  ff_n40C_1v95 {sky130_fd_sc_hd__ff_n40C_1v95.lib min}
+}
+define_corners {*}[dict keys $corners]
+dict for {corner setting} $corners {
+  read_liberty -corner $corner $kit/[lindex $setting 0]
+  foreach lib [glob $::env(ECO_LIB_DIR)/sky130_sram_*.lib] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(ECO_START)
+source $::env(FLOW_PARASITICS)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[$db getTech] getDbUnitsPerMicron]
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+note "ECO $prefix on $::env(ECO_START)"
+note "Change table $::env(ECO_TABLE)"
+note "Metal-only: spare cells are rewired, and no cell is added, removed, resized or moved"
+note "This is the first run of the project's path for new flops on a metal-only change (spare flops"
+note "joined to a clock leaf, the core reset and a scan chain)."
+
+set start_cells [eco::cell_snapshot $block]
+set start_fills [llength [$block getFills]]
+note "Cells at the start: [dict size $start_cells], metal fill shapes: $start_fills"
+
+# -----------------------------------------------------------------------------
+# Table and spare binding
+# -----------------------------------------------------------------------------
+
+expr {srand(1)}
+eco::read_functions $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
+eco::index_database $block
+set eco::free [eco::free_spares $block]
+set free_count 0
+dict for {type cells} $eco::free {
+  incr free_count [llength $cells]
+}
+note "Free spares at the start: $free_count"
+
+source $::env(ECO_TABLE)
+
+note "Database nets of the table"
+foreach name [lsort [array names eco::nets]] {
+  note [format "  %-18s %s" $name [lmap net $eco::nets($name) {$net getName}]]
+}
+
+# New flops take the nearest leaf of the clock port whose path has no gate,
+# so only spare flops within the branch limit of such a leaf are offered
+set clock_port $::env(ECO_CLOCK_PORT)
+set branch_limit [expr {$::env(ECO_CLOCK_BRANCH) * $dbu}]
+set free_leaves [eco::free_clock_leaves $block $clock_port]
+set near_leaf {}
+foreach flop [dict get $eco::free sdfrtp_1] {
+  if {[lindex [eco::nearest_leaf $free_leaves $flop] 0] <= $branch_limit} {
+    lappend near_leaf $flop
+  }
+}
+note "Leaves of $clock_port without a clock gate on their path: [llength $free_leaves]"
+note "Spare flops within $::env(ECO_CLOCK_BRANCH) um of one: [llength $near_leaf] of [llength [dict get $eco::free sdfrtp_1]]"
+
+eco::bind_spares $near_leaf
+
+set flop_leaf [dict create]
+foreach item $eco::items {
+  if {[dict get $item kind] ne "flop"} {
+    continue
+  }
+  set flop $eco::spare_of([dict get $item name])
+  lassign [eco::nearest_leaf $free_leaves $flop] branch leaf
+  if {$branch > $branch_limit} {
+    utl::error FLW 999 "[$flop getName] lies [microns $branch] um from the nearest free $clock_port leaf, over $::env(ECO_CLOCK_BRANCH) um"
+  }
+  dict set flop_leaf [dict get $item name] [list $leaf $branch]
+}
+set joined_leaves [lsort -unique [lmap {name entry} $flop_leaf {[lindex $entry 0] getName}]]
+
+# -----------------------------------------------------------------------------
+# Timing before the edit
+# -----------------------------------------------------------------------------
+
+proc extract_corners {folder} {
+  dict for {corner setting} $::corners {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[lindex $setting 1].calibre
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/$corner.spef
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+
+proc read_mode {mode} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC_DIR)/tda_$mode.sdc
+}
+
+proc slack {corner delay {pins {}}} {
+  if {$pins eq ""} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1 -sort_by_slack]
+  }
+  set path [lindex $paths 0]
+  if {$path eq ""} {
+    return "-"
+  }
+  format %.3f [get_property $path slack]
+}
+
+# Both modes at every corner, with the worst paths at ss and ff written out
+proc timing_table {label} {
+  note "Timing $label"
+  note [format "  %-6s %-14s %10s %10s %12s" Mode Corner "Setup ns" "Hold ns" "Setup TNS"]
+  foreach mode {func shift} {
+    read_mode $mode
+    report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+      > $::reports/${mode}_setup_$label.rpt
+    report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3 > $::reports/${mode}_hold_$label.rpt
+    set tns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+    foreach corner [dict keys $::corners] {
+      note [format "  %-6s %-14s %10s %10s %12s" $mode $corner [slack $corner max] [slack $corner min] \
+        [expr {$corner eq "ss_100C_1v60" ? $tns : ""}]]
+    }
+  }
+}
+
+# Hold at ff of the registers that a joined leaf already clocked, since the
+# new branch loads the leaf and moves their clock
+proc leaf_sink_pins {} {
+  set pins {}
+  foreach name $::joined_leaves {
+    foreach iterm [[$::block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      foreach pin {D SCD SCE} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          lappend pins [get_pins [list [$inst getName]/$pin]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+proc leaf_hold {label} {
+  set pins [leaf_sink_pins]
+  foreach mode {func shift} {
+    read_mode $mode
+    note [format "  %-6s %-8s hold at ff of the %d inputs of the joined leaves' registers: %s ns" \
+      $mode $label [llength $pins] [slack ff_n40C_1v95 min $pins]]
+  }
+}
+
+# Both sides are extracted in this run with the same rules, so that the
+# figures before and after compare like with like
+file mkdir $reports/start
+extract_corners $reports/start
+note "Parasitics before: extracted in this run"
+timing_table before
+note "Joined clock leaves: $joined_leaves"
+leaf_hold before
+
+# -----------------------------------------------------------------------------
+# Edit
+# -----------------------------------------------------------------------------
+
+source $root/flow/route_layers.tcl
+global_route -start_incremental
+
+set eco::touched {}
+eco::read_chains $::env(ECO_CHAINS)
+eco::make_outputs $block $prefix
+eco::wire_inputs
+
+# Reset of the nearest register named like the table asks, scan enable of
+# the nearest register on the joined leaf
+proc nearest_register_pin {pattern pin near {only {}}} {
+  set best ""
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match $pattern $name] || [string match spare_* $name] || [$inst findITerm $pin] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || $only ne "" && [[$inst findITerm CLK] getNet] ne $only} {
+      continue
+    }
+    set d [eco::distance [eco::location $inst] $near]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d $net $inst]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 989 "No register $pattern has a net on $pin"
+  }
+  lrange $best 1 2
+}
+
+set clk_chains [lrange [lsort -integer [array names eco::chains]] 0 end-1]
+note "Chain lengths before: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
+set new_flops {}
+foreach item $eco::items {
+  if {[dict get $item kind] eq "flop"} {
+    lappend new_flops $eco::spare_of([dict get $item name])
+  }
+}
+set eco::scan_long  [expr {$::env(ECO_LONG_NET) * $dbu}]
+set eco::scan_reach [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
+set chain_of [eco::assign_chains $block $new_flops $clk_chains]
+
+set successors {}
+set scan_inputs {}
+foreach item $eco::items {
+  if {[dict get $item kind] ne "flop"} {
+    continue
+  }
+  set name [dict get $item name]
+  set flop $eco::spare_of($name)
+  set near [eco::location $flop]
+  lassign [dict get $flop_leaf $name] leaf branch
+  eco::rewire [$flop findITerm CLK] $leaf
+  lassign [nearest_register_pin [dict get $item reset_like] RESET_B $near] reset reset_from
+  eco::rewire [$flop findITerm RESET_B] $reset
+  lassign [nearest_register_pin * SCE $near $leaf] enable enable_from
+  eco::rewire [$flop findITerm SCE] $enable
+  set chain [dict get $chain_of $flop]
+  lassign [eco::join_chain $block $flop $chain] position hops from successor
+  lappend successors $successor
+  lappend scan_inputs [$flop findITerm SCD]
+  set path [eco::require_free_clock $flop $clock_port]
+  note "Register [dict get $item register] on [$flop getName]"
+  note "  clock   [$leaf getName], branch [format %.1f [microns $branch]] um, path to $clock_port: [llength $path] cells, no gate"
+  note "  reset   [$reset getName], as [$reset_from getName]"
+  note "  enable  [$enable getName], as [$enable_from getName]"
+  note "  chain   $chain at position $position after $from, hops of [format %.1f $hops] um in all"
+}
+set lengths [lmap chain $clk_chains {llength $eco::chains($chain)}]
+note "Chain lengths after: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chains $clk_chains differ by more than one flop: $lengths"
+}
+
+# Loads that a new or newly loaded net reaches beyond the limit are driven
+# by a spare buffer within reach of the driver, and the nearer loads stay on
+# the net. The longest nets are served first. Delay cells are kept for hold,
+# since their output is no stronger than the gates'.
+set long_net [expr {$::env(ECO_LONG_NET) * $dbu}]
+set reach    [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
+set unbuffered {}
+proc far_loads {net loads} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [eco::cell_type [$driver getInst]] eq "buf_8"} {
+    return {}
+  }
+  set near [eco::iterm_location $driver]
+  set far {}
+  set length 0
+  foreach iterm $loads {
+    set d [eco::distance [eco::iterm_location $iterm] $near]
+    if {$d > $::long_net} {
+      lappend far $iterm
+      set length [expr {max($length, $d)}]
+    }
+  }
+  if {$far eq ""} {
+    return {}
+  }
+  list $length $net $far
+}
+
+set long_nets {}
+foreach item $eco::items {
+  if {[dict get $item kind] eq "drive"} {
+    continue
+  }
+  set net $eco::output_net([dict get $item name])
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set entry [far_loads $net $loads]
+  if {$entry ne ""} {
+    lappend long_nets $entry
+  }
+}
+foreach iterm $scan_inputs {
+  set entry [far_loads [$iterm getNet] [list $iterm]]
+  if {$entry ne ""} {
+    lappend long_nets $entry
+  }
+}
+foreach entry [lsort -integer -decreasing -index 0 $long_nets] {
+  lassign $entry length net far
+  set near [eco::iterm_location [$net getFirstOutput]]
+  set spare [eco::take_spare buf_8 $near {} $reach]
+  if {$spare eq "NULL"} {
+    lappend unbuffered [$net getName]
+    note [format "Net %s reaches %.0f um, and no spare buffer lies within %s um of its driver" \
+      [$net getName] [microns $length] $::env(ECO_BUFFER_REACH)]
+    continue
+  }
+  eco::insert_spare $block $spare $net $far ${prefix}_[string map {\\ "" [ _ ] _} [$net getName]]_far
+  note [format "Net %s reaches %.0f um: %d loads driven on by %s %s, %.0f um from the driver" [$net getName] \
+    [microns $length] [llength $far] [eco::cell_type $spare] [$spare getName] [microns [eco::distance [eco::location $spare] $near]]]
+}
+
+# -----------------------------------------------------------------------------
+# Hold and slew of the edit
+# -----------------------------------------------------------------------------
+
+# Judged on placement estimates before routing. Hold misses at ff get a
+# spare delay cell ahead of the pin, in both modes.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+proc check_pins {} {
+  set pins {}
+  foreach flop $::new_flops {
+    foreach pin {D SCD} {
+      lappend pins [$flop findITerm $pin]
+    }
+  }
+  foreach successor $::successors {
+    lappend pins $successor
+  }
+  foreach item $eco::items {
+    if {[dict get $item kind] eq "drive"} {
+      lappend pins [[eco::register_inst [dict get $item register]] findITerm [dict get $item pin]]
+    }
+  }
+  return $pins
+}
+proc sta_pin {iterm} {
+  get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach mode {shift func} {
+    read_mode $mode
+    foreach iterm [check_pins] {
+      set value [slack ff_n40C_1v95 min [sta_pin $iterm]]
+      if {$value ne "-" && $value < $hold_margin && $iterm ni $misses} {
+        lappend misses $iterm
+        note "Hold $mode round $round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $value ns"
+      }
+    }
+  }
+  if {$misses eq ""} {
+    break
+  }
+  foreach iterm $misses {
+    set spare [eco::take_spare dlygate4sd3_1 [eco::iterm_location $iterm] {} $reach]
+    if {$spare eq "NULL"} {
+      fail "no spare delay cell lies within $::env(ECO_BUFFER_REACH) um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    eco::insert_spare $block $spare [$iterm getNet] [list $iterm] ${prefix}_delay_[incr delays]
+    note "  delay [$spare getName] ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# Slew, capacitance and fanout of the new nets on placement estimates
+read_mode func
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_estimate.rpt
+set bound [lmap {name spare} [array get eco::spare_of] {$spare getName}]
+set handle [open $reports/electrical_estimate.rpt]
+set estimate_violations [lsearch -all -inline -regexp [split [read $handle] "\n"] [join [lmap cell $bound {string map {. \\.} $cell}] |]]
+close $handle
+if {$estimate_violations ne ""} {
+  note "Electrical misses on new cells before routing:"
+  foreach line $estimate_violations {
+    note "  $line"
+  }
+}
+
+foreach {name spare} [array get eco::spare_of] {
+  $spare setDoNotTouch 1
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set rerouted {}
+foreach name [lsort -unique $eco::touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+note "Nets rerouted: [llength $rerouted]"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
+
+# No diode may be added: nets that break the antenna rule are routed again
+# once, and a violation left after that is a failure
+set antennas [check_antennas -report_file $reports/antennas.log]
+if {$antennas > 0} {
+  note "Antenna violations after routing: $antennas, routed again"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
+  set antennas [check_antennas -report_file $reports/antennas.log]
+}
+if {$antennas > 0} {
+  fail "$antennas antenna violations remain (reports/antennas.log)"
+}
+set handle [open $reports/route_drc.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+note "Router violations: $violations"
+if {$violations > 0} {
+  fail "$violations router violations (reports/route_drc.rpt)"
+}
+
+# -----------------------------------------------------------------------------
+# Timing after the edit
+# -----------------------------------------------------------------------------
+
+extract_corners $reports
+note "Parasitics after: extracted in this run"
+timing_table after
+leaf_hold after
+
+foreach mode {shift func} {
+  read_mode $mode
+  foreach iterm [check_pins] {
+    set value [slack ff_n40C_1v95 min [sta_pin $iterm]]
+    if {$value ne "-" && $value < 0} {
+      fail "hold in $mode mode at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $value ns at ff"
+    }
+  }
+}
+
+read_mode func
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.rpt
+set bound [lmap {name spare} [array get eco::spare_of] {$spare getName}]
+set handle [open $reports/electrical_after.rpt]
+foreach line [lsearch -all -inline -regexp [split [read $handle] "\n"] [join [lmap cell $bound {string map {. \\.} $cell}] |]] {
+  fail "electrical limit on a new cell: [string trim $line]"
+}
+close $handle
+
+# -----------------------------------------------------------------------------
+# Metal fill
+# -----------------------------------------------------------------------------
+
+# Drawn as at the revision's finish, and met5's shapes then replaced by the
+# revision's own, read from its DEF, so that met5 stays exactly as it was
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set notch_x [$die xMax]
+set notch_y [$die yMax]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch_x [expr {min($notch_x, [$box xMin])}]
+    set notch_y [expr {min($notch_y, [$box yMin])}]
+  }
+}
+set fill_rules $::env(FLOW_HOME)/platforms/sky130hd/fill.json
+density_fill -rules $fill_rules -area [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns $notch_y]]
+density_fill -rules $fill_rules -area [list [microns [$core xMin]] [microns $notch_y] [microns $notch_x] [microns [$core yMax]]]
+
+set top_fill [[$db getTech] findLayer met5]
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] eq $top_fill} {
+    odb::dbFill_destroy $fill
+  }
+}
+set revision_fill 0
+set handle [open $::env(ECO_START_DEF)]
+set inside 0
+while {[gets $handle line] >= 0} {
+  if {!$inside} {
+    set inside [string match "FILLS *" $line]
+    continue
+  }
+  if {[string match "END FILLS*" $line]} {
+    break
+  }
+  if {[regexp {LAYER met5 .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+    odb::dbFill_create $block 0 0 $top_fill $x0 $y0 $x1 $y1
+    incr revision_fill
+  }
+}
+close $handle
+note "Metal fill: [llength [$block getFills]] shapes, met5's $revision_fill taken from $::env(ECO_START_DEF)"
+if {$revision_fill == 0} {
+  fail "no met5 fill was read from $::env(ECO_START_DEF)"
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+lassign [eco::cell_changes $block $start_cells] added removed resized moved
+note [format "Cells added %d, removed %d, resized %d, moved %d" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+foreach {label names} [list added $added removed $removed resized $resized moved $moved] {
+  if {$names ne ""} {
+    fail "cells $label: [lrange $names 0 19]"
+  }
+}
+
+note "Spares used"
+note [format "  %-26s %-14s %-18s %9s %9s %s" Function Spare Type "X um" "Y um" "Inputs left on tie"]
+set by_type [dict create]
+foreach name [lsort [array names eco::spare_of]] {
+  set spare $eco::spare_of($name)
+  lassign [eco::location $spare] x y
+  dict incr by_type [eco::cell_type $spare]
+  note [format "  %-26s %-14s %-18s %9.1f %9.1f %s" $name [$spare getName] [eco::cell_type $spare] \
+    [microns $x] [microns $y] [eco::tied_inputs $spare]]
+}
+note "Spares used by type: $by_type"
+
+note "New and rewired nets, routed length"
+foreach name [lsort -unique $eco::touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [microns [$wire getLength]]}]
+  set kind [expr {[string match ${prefix}_* $name] ? "new" : "rewired"}]
+  note [format "  %-8s %-40s %9.1f um %4d pins" $kind $name $length [$net getITermCount]]
+}
+
+if {$failures eq ""} {
+  note "Result: no failure"
+} else {
+  note "Result: [llength $failures] failures"
+  foreach text $failures {
+    note "  $text"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+eco::write_chains $out/scan_chains.txt "# Scan chains of tda after the ECO $prefix, written by flow/eco_metal.tcl"
+write_db $out/final.odb
+
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+write_def $out/final.def
+
+set cells_without_logic {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match *__fill_* [$master getName]]
+        || [string match *__decap_* [$master getName]] || [string match *__tapvpwrvgnd_* [$master getName]]} {
+      lappend cells_without_logic [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $cells_without_logic $out/final.v
+write_verilog -include_pwr_gnd $out/final_pg.v
+close $summary
+if {$failures ne ""} {
+  exit 1
+}

@@ -1,0 +1,633 @@
+# -----------------------------------------------------------------------------
+# eco_spares.tcl: spare cell binding for metal-only ECOs
+# -----------------------------------------------------------------------------
+
+namespace eval eco {
+  variable items    {}
+  variable nets
+  variable places
+  variable spare_of
+  variable used_keys
+  variable gate_pattern {__(s?dlclkp|dlclkp)_[0-9]+$}
+  variable tree_pattern {__(clk)?(buf|inv)_[0-9]+$}
+}
+
+# -----------------------------------------------------------------------------
+# Database nets of the table
+# -----------------------------------------------------------------------------
+
+proc eco::register_inst {name} {
+  variable registers
+  if {![info exists registers($name)]} {
+    utl::error FLW 990 "The database has no register $name"
+  }
+  return $registers($name)
+}
+
+proc eco::register_net {name pin} {
+  set iterm [[register_inst $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 991 "Register $name has no net on pin $pin"
+  }
+  $iterm getNet
+}
+
+# Leaves of a function: a register's output, its complement, and a port
+proc eco::Q {name} {
+  variable used_keys
+  dict set used_keys "S:$name:Q" 1
+  leaf "S:$name:Q"
+}
+proc eco::N {name} {
+  variable mask
+  expr {~[Q $name] & $mask}
+}
+proc eco::P {name} {
+  variable used_keys
+  dict set used_keys "P:$name" 1
+  leaf "P:$name"
+}
+
+proc eco::function_value {expression} {
+  variable mask
+  expr "([namespace eval ::eco [list expr $expression]]) & \$::eco::mask"
+}
+
+# Database nets that carry a function of register outputs and ports, each
+# proved equal to it over every value of the leaves of both
+proc eco::function_nets {expression} {
+  variable by_value
+  variable used_keys
+  variable proof_leaves
+  variable assignment
+  variable mask
+  set used_keys [dict create]
+  set value [function_value $expression]
+  set keys [dict keys $used_keys]
+  if {![info exists by_value($value)]} {
+    return {}
+  }
+  set proved {}
+  foreach net $by_value($value) {
+    set support [support db [$net getName] $proof_leaves]
+    set all [lsort -unique [concat $keys $support]]
+    if {$support eq "" || [llength $all] > $proof_leaves} {
+      continue
+    }
+    set rows [expr {1 << [llength $all]}]
+    set assignment [dict create]
+    set column 0
+    foreach key $all {
+      set period [expr {1 << $column}]
+      set pattern [string repeat "[string repeat 1 $period][string repeat 0 $period]" [expr {$rows / (2 * $period)}]]
+      dict set assignment $key [expr "0b$pattern"]
+      incr column
+    }
+    set saved_mask $mask
+    set mask [expr {(1 << $rows) - 1}]
+    array unset ::eco::proof_db
+    set equal [expr {[function_value $expression] == [evaluate db [$net getName] ::eco::proof_db]}]
+    set mask $saved_mask
+    set assignment [dict create]
+    if {$equal} {
+      lappend proved $net
+    }
+  }
+  return $proved
+}
+
+# A named signal of the table: one net, or several of one function, of
+# which each load takes the nearest
+proc eco::net {name kind args} {
+  variable nets
+  switch $kind {
+    register {
+      lassign $args register pin
+      set found [list [register_net $register $pin]]
+    }
+    function {
+      set found [function_nets [lindex $args 0]]
+      if {$found eq ""} {
+        utl::error FLW 992 "No net of the database carries $name: [lindex $args 0]"
+      }
+    }
+    default {
+      utl::error FLW 993 "Unknown kind $kind of net $name"
+    }
+  }
+  set nets($name) $found
+}
+
+# -----------------------------------------------------------------------------
+# Table of the change
+# -----------------------------------------------------------------------------
+
+# A place of the table: the location of a register, near which its cells
+# take their spares
+proc eco::place {name register} {
+  variable places
+  set places($name) [location [register_inst $register]]
+}
+
+# A gate: its spare type, place and input pins with table names. Its output
+# net takes the gate's name. TYPE:PIN names the output of a cell with two.
+proc eco::gate {name type place args} {
+  variable items
+  lassign [split $type :] type output
+  lappend items [dict create name $name type $type output $output place $place kind gate pins $args]
+}
+
+# A new register on a spare scan flop. Clock, scan pins and reset are joined
+# by the flow; reset_like names the registers whose reset net it takes.
+proc eco::flop {name type place register reset_like args} {
+  variable items
+  lappend items [dict create name $name type $type output Q place $place kind flop register $register \
+    reset_like $reset_like pins $args]
+}
+
+# An input of an existing cell that the change drives from a table net
+proc eco::drive {register pin source} {
+  variable items
+  lappend items [dict create name "$register/$pin" kind drive register $register pin $pin source $source]
+}
+
+proc eco::item {name} {
+  variable items
+  foreach item $items {
+    if {[dict get $item name] eq $name} {
+      return $item
+    }
+  }
+  return {}
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+proc eco::cell_type {inst} {
+  regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {} type
+  return $type
+}
+
+# A spare is free while every input is on its cluster's tie net and no
+# output is connected
+proc eco::free_spares {block} {
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_\d+$} [$inst getName] -> cluster]} {
+      continue
+    }
+    set tie "${cluster}_low"
+    set unused 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" || [$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie)} {
+        set unused 0
+      }
+    }
+    if {$unused} {
+      dict lappend free [cell_type $inst] $inst
+    }
+  }
+  return $free
+}
+
+proc eco::distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nearest free spare of a type, taken off the free list. Its do-not-touch
+# mark is lifted for the rewiring and set again before routing.
+proc eco::take_spare {type near {allowed {}} {reach {}}} {
+  variable free
+  if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
+    utl::error FLW 994 "No free spare $type is left"
+  }
+  set best ""
+  foreach inst [dict get $free $type] {
+    if {$allowed ne "" && $inst ni $allowed} {
+      continue
+    }
+    set d [distance [location $inst] $near]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d $inst]
+    }
+  }
+  if {$reach ne "" && ($best eq "" || [lindex $best 0] > $reach)} {
+    return NULL
+  }
+  if {$best eq ""} {
+    utl::error FLW 987 "No free spare $type is left where it may serve"
+  }
+  set inst [lindex $best 1]
+  set rest [lsearch -all -inline -not -exact [dict get $free $type] $inst]
+  dict set free $type $rest
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# -----------------------------------------------------------------------------
+# Binding
+# -----------------------------------------------------------------------------
+
+proc eco::iterm_location {iterm} {
+  location [$iterm getInst]
+}
+
+# Cells are bound in table order, each to the free spare of its type that
+# lies nearest to its place. Flops take only the spares given, those near a
+# clock leaf that they may join.
+proc eco::bind_spares {flops} {
+  variable items
+  variable places
+  variable spare_of
+  foreach item $items {
+    if {[dict get $item kind] eq "drive"} {
+      continue
+    }
+    set name [dict get $item name]
+    set allowed [expr {[dict get $item kind] eq "flop" ? $flops : {}}]
+    set spare_of($name) [take_spare [dict get $item type] $places([dict get $item place]) $allowed]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Wiring
+# -----------------------------------------------------------------------------
+
+# The tie nets are do-not-touch, so the mark is lifted around each change of
+# a pin and set again
+proc eco::rewire {target net} {
+  set held {}
+  foreach other [list [$target getNet] $net] {
+    if {$other ne "NULL" && [$other isDoNotTouch]} {
+      $other setDoNotTouch 0
+      lappend held $other
+    }
+  }
+  connect $target $net
+  foreach other $held {
+    $other setDoNotTouch 1
+  }
+}
+
+# Net of a table signal for a pin at a place: the nearest of the database
+# nets of that function, or the output net of the table's cell
+proc eco::signal_net {name near} {
+  variable nets
+  variable output_net
+  if {[info exists output_net($name)]} {
+    return $output_net($name)
+  }
+  set best ""
+  foreach net $nets($name) {
+    set d [pin_distance $net $near]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d $net]
+    }
+  }
+  lindex $best 1
+}
+
+# Distance from a point to the nearest cell or port of a net
+proc eco::pin_distance {net near} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set d [distance [iterm_location $iterm] $near]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set d [distance [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $near]
+    if {$best eq "" || $d < $best} {
+      set best $d
+    }
+  }
+  return $best
+}
+
+# Output nets are made first, so that any cell can read any other
+proc eco::make_outputs {block prefix} {
+  variable items
+  variable spare_of
+  variable output_net
+  foreach item $items {
+    if {[dict get $item kind] eq "drive"} {
+      continue
+    }
+    set name [dict get $item name]
+    set spare $spare_of($name)
+    set output [odb::dbNet_create $block "${prefix}_$name"]
+    foreach iterm [$spare getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal] && [dict get $item output] in [list "" $pin]} {
+        $iterm connect $output
+        break
+      }
+    }
+    set output_net($name) $output
+    lappend eco::touched [$output getName]
+  }
+}
+
+proc eco::wire_inputs {} {
+  variable items
+  variable spare_of
+  foreach item $items {
+    switch [dict get $item kind] {
+      drive {
+        set iterm [[register_inst [dict get $item register]] findITerm [dict get $item pin]]
+        rewire $iterm [signal_net [dict get $item source] [iterm_location $iterm]]
+      }
+      default {
+        set spare $spare_of([dict get $item name])
+        foreach {pin source} [dict get $item pins] {
+          set iterm [$spare findITerm $pin]
+          if {$iterm eq "NULL"} {
+            utl::error FLW 996 "Spare [$spare getName] has no pin $pin"
+          }
+          rewire $iterm [signal_net $source [location $spare]]
+        }
+      }
+    }
+  }
+}
+
+# A spare buffer or delay cell between a net's driver and the given loads
+proc eco::insert_spare {block spare net loads name} {
+  variable spare_of
+  set spare_of($name) $spare
+  set output [odb::dbNet_create $block $name]
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    } elseif {[$iterm isInputSignal]} {
+      rewire $iterm $net
+    }
+  }
+  foreach load $loads {
+    rewire $load $output
+  }
+  lappend eco::touched [$output getName]
+  return $spare
+}
+
+# Free spare inputs left on the tie net are counted by cell, so that the
+# report shows which bound cells still hold one
+proc eco::tied_inputs {cell} {
+  set tied {}
+  regexp {^(spare_\d+)_} [$cell getName] -> cluster
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "${cluster}_low"} {
+      lappend tied [[$iterm getMTerm] getName]
+    }
+  }
+  return $tied
+}
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+
+# Cells from a clock net up to its port, and the port's name. A cell that is
+# neither a buffer nor an inverter ends the walk as a gating cell.
+proc eco::clock_path {net} {
+  variable gate_pattern
+  variable tree_pattern
+  set cells {}
+  set gating {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [list $cells $gating [$bterm getName]]
+      }
+      return [list $cells $gating ""]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend cells [$inst getName]
+    if {[regexp $gate_pattern $master]} {
+      lappend gating [$inst getName]
+      set input [$inst findITerm CLK]
+    } elseif {[regexp $tree_pattern $master]} {
+      set input [$inst findITerm A]
+    } else {
+      lappend gating [$inst getName]
+      return [list $cells $gating ""]
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return [list $cells $gating ""]
+    }
+  }
+  utl::error FLW 997 "The clock path from [$net getName] is longer than 64 cells"
+}
+
+# Leaf nets that clock registers, those whose path reaches the port without
+# a gating cell first
+proc eco::free_clock_leaves {block port} {
+  set leaves {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+      continue
+    }
+    set net [$clock getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lassign [clock_path $net] cells gating root
+    if {$gating eq "" && $root eq $port} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Nearest free leaf to a flop, and the length of the branch it needs
+proc eco::nearest_leaf {leaves flop} {
+  set near [location $flop]
+  set best ""
+  foreach net $leaves {
+    set d [pin_distance $net $near]
+    if {$best eq "" || $d < [lindex $best 0]} {
+      set best [list $d $net]
+    }
+  }
+  return $best
+}
+
+# The stop of the metal-only path: a new sink behind a clock gate would miss
+# edges while the gate is closed
+proc eco::require_free_clock {flop port} {
+  set net [[$flop findITerm CLK] getNet]
+  lassign [clock_path $net] cells gating root
+  if {$gating ne ""} {
+    utl::error FLW 998 "The clock of [$flop getName] passes the gating cells $gating"
+  }
+  if {$root ne $port} {
+    utl::error FLW 988 "The clock of [$flop getName] comes from '$root', not from $port"
+  }
+  return $cells
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Link of a chain that needs the least new wire to take a new flop, the
+# sum of the hops from the link's first flop and to its second. A long hop
+# into the new flop needs a free spare buffer within reach of the link's
+# first flop, so a link with one is taken where its hops are at most a
+# quarter longer than the shortest.
+proc eco::nearest_link {block flop chain} {
+  variable chains
+  variable scan_long
+  variable scan_reach
+  lassign [location $flop] x y
+  set members $chains($chain)
+  set links {}
+  for {set position 0} {$position + 1 < [llength $members]} {incr position} {
+    set from [location [$block findInst [db_name [lindex $members $position]]]]
+    lassign $from x0 y0
+    lassign [location [$block findInst [db_name [lindex $members [expr {$position + 1}]]]]] x1 y1
+    set hops [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
+    lappend links [list $hops $position $from [expr {abs($x - $x0) + abs($y - $y0)}]]
+  }
+  set links [lsort -integer -index 0 $links]
+  set bound [expr {[lindex $links 0 0] * 5 / 4}]
+  foreach link $links {
+    lassign $link hops position from hop
+    if {$hops > $bound} {
+      break
+    }
+    if {$hop <= $scan_long || [buffer_within $from $scan_reach]} {
+      return [list $hops $position]
+    }
+  }
+  lrange [lindex $links 0] 0 1
+}
+
+# Whether a free spare buffer lies within reach of a point
+proc eco::buffer_within {near reach} {
+  variable free
+  foreach inst [dict get $free buf_8] {
+    if {[distance [location $inst] $near] <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# New flops go to distinct chains among the shortest, so that the chains
+# stay within one flop of each other, in the assignment of least new wire.
+# More flops than shortest chains take further rounds.
+proc eco::assign_chains {block flops candidates} {
+  variable chains
+  set lengths [dict create]
+  foreach chain $candidates {
+    dict set lengths $chain [llength $chains($chain)]
+  }
+  set assignment {}
+  while {[llength $flops] > 0} {
+    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set open [dict keys [dict filter $lengths value $shortest]]
+    set cost [dict create]
+    foreach flop $flops {
+      foreach chain $open {
+        dict set cost $flop $chain [lindex [nearest_link $block $flop $chain] 0]
+      }
+    }
+    set round [lrange $flops 0 [expr {[llength $open] - 1}]]
+    set best [best_assignment $round $open $cost]
+    foreach flop $round chain [lindex $best 1] {
+      lappend assignment $flop $chain
+      dict incr lengths $chain
+    }
+    set flops [lrange $flops [llength $round] end]
+  }
+  return $assignment
+}
+
+proc eco::best_assignment {flops open cost} {
+  if {[llength $flops] == 0} {
+    return [list 0 {}]
+  }
+  set flop [lindex $flops 0]
+  set best {}
+  foreach chain $open {
+    lassign [best_assignment [lrange $flops 1 end] [lsearch -all -inline -not -exact $open $chain] $cost] rest chosen
+    set total [expr {[dict get $cost $flop $chain] + $rest}]
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total [linsert $chosen 0 $chain]]
+    }
+  }
+  return $best
+}
+
+proc eco::join_chain {block flop chain} {
+  variable chains
+  lassign [nearest_link $block $flop $chain] hops position
+  set from [$block findInst [db_name [lindex $chains($chain) $position]]]
+  set successor [scan_successor $from]
+  if {$successor eq "NULL"} {
+    utl::error FLW 983 "The scan path after [$from getName] was not found"
+  }
+  set source [$successor getNet]
+  rewire [$flop findITerm SCD] $source
+  rewire $successor [[$flop findITerm Q] getNet]
+  set chains($chain) [linsert $chains($chain) [expr {$position + 1}] [$flop getName]]
+  list [expr {$position + 1}] [expr {$hops / 1000.0}] [$from getName] $successor
+}
+
+# -----------------------------------------------------------------------------
+# Disturbance
+# -----------------------------------------------------------------------------
+
+# Every instance, physical cells included, with master, place and status
+proc eco::cell_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco::cell_changes {block start} {
+  set now [cell_snapshot $block]
+  set added {}
+  set removed {}
+  set resized {}
+  set moved {}
+  dict for {name state} $now {
+    if {![dict exists $start $name]} {
+      lappend added $name
+      continue
+    }
+    set before [dict get $start $name]
+    if {[lindex $before 0] ne [lindex $state 0]} {
+      lappend resized $name
+    }
+    if {[lrange $before 1 end] ne [lrange $state 1 end]} {
+      lappend moved $name
+    }
+  }
+  foreach name [dict keys $start] {
+    if {![dict exists $now $name]} {
+      lappend removed $name
+    }
+  }
+  list $added $removed $resized $moved
+}
