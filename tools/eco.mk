@@ -36,8 +36,6 @@ ECO_LAYOUT_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_patch.tcl route_
 # $(1) is the revision. The layout is redone when the hash of its inputs or
 # the tool's version changes; the parasitics only feed a report and stay out.
 define eco_revision
-ECO_FLOW_$(1)    = $(ECO_LAYOUT_BUILD)/$(1)/flow
-ECO_SRC_$(1)     = $(ECO_LAYOUT_BUILD)/$(1)/src
 ECO_NETLIST_$(1) = $(ECO_LAYOUT_BUILD)/$(1)/src/build/tda/synth/tda.v
 ECO_INPUTS_$(1)  = $$(ECO_START_ODB_$(1)) $$(ECO_START_DEF_$(1)) $$(ECO_START_CHAINS_$(1)) $$(ECO_NETLIST_$(1)) \
                    $$(ECO_LAYOUT_SCRIPTS) $$(FLOW_PARASITICS) $$(FLOW_ROOT)/constraints/tda_func.sdc \
@@ -56,6 +54,13 @@ $$(ECO_FLOW_$(1))/final.def: $$(ECO_FLOW_$(1))/hash/eco.hash
 	  > $$(ECO_FLOW_$(1))/reports/eco.log 2>&1 || { tail -20 $$(ECO_FLOW_$(1))/reports/eco.log; exit 1; }; \
 	echo "eco $$$$(( $$$$(date +%s) - start ))" >> $$(ECO_FLOW_$(1))/reports/times.txt
 	grep -E '^(Endpoints|Registers|Cells|Nets|Parasitics|  (ss|tt|ff)_)' $$(ECO_FLOW_$(1))/reports/eco.rpt
+endef
+
+# Outputs, checks and equivalence of every revision, whichever script made
+# its layout
+define eco_outputs
+ECO_FLOW_$(1) = $(ECO_LAYOUT_BUILD)/$(1)/flow
+ECO_SRC_$(1)  = $(ECO_LAYOUT_BUILD)/$(1)/src
 
 # GDS merge as for the base, with the layer table's LEF paths counted from
 # this revision's folder
@@ -107,9 +112,66 @@ eco-equivalence-$(1): $$(ECO_FLOW_$(1))/final.def
 	$$(MAKE) -C $$(ECO_SRC_$(1)) -f tools/synth.mk equivalence EQ_NETLIST=$$(ECO_FLOW_$(1))/final.v
 endef
 
+$(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_outputs,$(revision))))
 $(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 .PHONY: eco-layout eco-checks eco-equivalence
 eco-layout:      $(ECO_LAYOUT_REVISIONS:%=eco-layout-%)
 eco-checks:      $(ECO_LAYOUT_REVISIONS:%=eco-checks-%)
 eco-equivalence: $(ECO_LAYOUT_REVISIONS:%=eco-equivalence-%)
+
+# -----------------------------------------------------------------------------
+# Metal-only revisions
+# -----------------------------------------------------------------------------
+
+include $(FLOW_ROOT)/flow/eco_metal_config.mk
+
+ECO_METAL_REVISIONS := tda_100_eco3
+
+# The third ECO starts from the grade's revision B, laid out in its copy
+ECO_GRADE_SRC                 = $(ECO_LAYOUT_BUILD)/tda_100/src
+ECO_START_ODB_tda_100_eco3    = $(ECO_GRADE_SRC)/build/flow_work/results/sky130hd/tda/base/5_route.odb
+ECO_START_DEF_tda_100_eco3    = $(ECO_GRADE_SRC)/build/tda/flow/final.def
+ECO_START_CHAINS_tda_100_eco3 = $(ECO_GRADE_SRC)/build/tda/flow/scan_chains.txt
+
+# laypnr's router cures antennas with metal bridges alone, so it adds no cell
+ECO_METAL_ROUTE_OPTIONS = -bridge_antennas
+
+ECO_METAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_metal.tcl eco_spares.tcl eco_patch.tcl route_layers.tcl padding.tcl \
+                      eco_metal_config.mk config.mk)
+
+# $(1) is the revision. Its constraints and SRAM views are the patched copy's.
+define eco_metal_revision
+ECO_LIB_$(1)    = $(ECO_LAYOUT_BUILD)/$(1)/src/build/tda/lib
+ECO_INPUTS_$(1) = $$(ECO_START_ODB_$(1)) $$(ECO_START_DEF_$(1)) $$(ECO_START_CHAINS_$(1)) $$(ECO_TABLE_$(1)) \
+                  $$(ECO_METAL_SCRIPTS) $$(FLOW_PARASITICS) $$(FLOW_ROOT)/tools/eco.mk \
+                  $$(ECO_SRC_$(1))/constraints/tda_func.sdc $$(ECO_SRC_$(1))/constraints/tda_shift.sdc \
+                  $$(foreach macro,$$(FLOW_SRAMS),$$(ECO_LIB_$(1))/$$(macro).lib)
+
+$$(ECO_FLOW_$(1))/hash/eco.hash: flow-force eco-synth-$(1) $$(ECO_START_DEF_$(1))
+	$$(call flow_hash,$$(ECO_INPUTS_$(1)))
+
+$$(ECO_FLOW_$(1))/final.def: $$(ECO_FLOW_$(1))/hash/eco.hash
+	@mkdir -p $$(ECO_FLOW_$(1))/reports
+	start=$$$$(date +%s); \
+	FLOW_ROOT=$$(FLOW_ROOT) FLOW_HOME=$$(FLOW_HOME) FLOW_PARASITICS=$$(FLOW_PARASITICS) $$(ECO_FLOW_SETTINGS) \
+	ECO_START=$$(ECO_START_ODB_$(1)) ECO_START_DEF=$$(ECO_START_DEF_$(1)) ECO_CHAINS=$$(ECO_START_CHAINS_$(1)) \
+	ECO_TABLE=$$(ECO_TABLE_$(1)) ECO_OUT=$$(ECO_FLOW_$(1)) ECO_PREFIX=$$(ECO_PREFIX_$(1)) \
+	ECO_SDC_DIR=$$(ECO_SRC_$(1))/constraints ECO_LIB_DIR=$$(ECO_LIB_$(1)) ECO_ROUTE_OPTIONS="$$(ECO_METAL_ROUTE_OPTIONS)" \
+	  $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco_metal.tcl \
+	  > $$(ECO_FLOW_$(1))/reports/eco.log 2>&1 || { tail -30 $$(ECO_FLOW_$(1))/reports/eco.log; exit 1; }; \
+	echo "eco $$$$(( $$$$(date +%s) - start ))" >> $$(ECO_FLOW_$(1))/reports/times.txt
+	grep -E '^(Cells|Nets|Parasitics|Spares used by|Result|  (func|shift) )' $$(ECO_FLOW_$(1))/reports/eco.rpt
+
+# The stops of the script on bad edits: a flop on a gated leaf, and a moved,
+# resized, removed or added cell
+$$(ECO_FLOW_$(1))/reports/metal_test.rpt: $$(ECO_START_ODB_$(1)) $$(addprefix $$(FLOW_ROOT)/flow/,eco_metal_test.tcl eco_spares.tcl eco_patch.tcl)
+	@mkdir -p $$(@D)
+	ECO_START=$$(ECO_START_ODB_$(1)) $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco_metal_test.tcl \
+	  > $$@.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL|Metal)' $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
+
+eco-checks-$(1): $$(ECO_FLOW_$(1))/reports/metal_test.rpt
+endef
+
+$(foreach revision,$(ECO_METAL_REVISIONS),$(eval $(call eco_outputs,$(revision))))
+$(foreach revision,$(ECO_METAL_REVISIONS),$(eval $(call eco_metal_revision,$(revision))))
