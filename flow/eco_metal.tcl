@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] eco_patch.tcl]
 source [file join [file dirname [info script]] eco_spares.tcl]
 
+set started [clock seconds]
 set root    $::env(FLOW_ROOT)
 set out     $::env(ECO_OUT)
 set reports $out/reports
@@ -280,7 +281,6 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 # since their output is no stronger than the gates'.
 set long_net [expr {$::env(ECO_LONG_NET) * $dbu}]
 set reach    [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
-set unbuffered {}
 proc far_loads {net loads} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [eco::cell_type [$driver getInst]] eq "buf_8"} {
@@ -330,12 +330,15 @@ foreach entry [lsort -integer -decreasing -index 0 $long_nets] {
   set near [eco::iterm_location [$net getFirstOutput]]
   set spare [eco::take_spare buf_8 $near {} $reach]
   if {$spare eq "NULL"} {
-    lappend unbuffered [$net getName]
     note [format "Net %s reaches %.0f um, and no spare buffer lies within %s um of its driver" \
       [$net getName] [microns $length] $::env(ECO_BUFFER_REACH)]
     continue
   }
-  eco::insert_spare $block $spare $net $far ${prefix}_[string map {\\ "" [ _ ] _} [$net getName]]_far
+  set label [string map {\\ "" [ _ ] _} [$net getName]]
+  if {![string match ${prefix}_* $label]} {
+    set label ${prefix}_$label
+  }
+  eco::insert_spare $block $spare $net $far ${label}_far
   note [format "Net %s reaches %.0f um: %d loads driven on by %s %s, %.0f um from the driver" [$net getName] \
     [microns $length] [llength $far] [eco::cell_type $spare] [$spare getName] [microns [eco::distance [eco::location $spare] $near]]]
 }
@@ -444,6 +447,7 @@ if {$antennas > 0} {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
   set antennas [check_antennas -report_file $reports/antennas.log]
 }
+note "Antenna violations: $antennas"
 if {$antennas > 0} {
   fail "$antennas antenna violations remain (reports/antennas.log)"
 }
@@ -570,6 +574,7 @@ foreach name [lsort -unique $eco::touched] {
   note [format "  %-8s %-40s %9.1f um %4d pins" $kind $name $length [$net getITermCount]]
 }
 
+note "Run time to the report: [expr {[clock seconds] - $started}] s"
 if {$failures eq ""} {
   note "Result: no failure"
 } else {
