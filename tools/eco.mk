@@ -141,6 +141,8 @@ ECO_METAL_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco_metal.tcl eco_spares.tcl 
                       eco_metal_config.mk config.mk)
 
 # $(1) is the revision. Its constraints and SRAM views are the patched copy's.
+# A run that fails leaves its outputs for inspection and drops its stamp, so
+# that the next make runs it again.
 define eco_metal_revision
 ECO_LIB_$(1)    = $(ECO_LAYOUT_BUILD)/$(1)/src/build/tda/lib
 ECO_INPUTS_$(1) = $$(ECO_START_ODB_$(1)) $$(ECO_START_DEF_$(1)) $$(ECO_START_CHAINS_$(1)) $$(ECO_TABLE_$(1)) \
@@ -159,7 +161,7 @@ $$(ECO_FLOW_$(1))/final.def: $$(ECO_FLOW_$(1))/hash/eco.hash
 	ECO_TABLE=$$(ECO_TABLE_$(1)) ECO_OUT=$$(ECO_FLOW_$(1)) ECO_PREFIX=$$(ECO_PREFIX_$(1)) \
 	ECO_SDC_DIR=$$(ECO_SRC_$(1))/constraints ECO_LIB_DIR=$$(ECO_LIB_$(1)) ECO_ROUTE_OPTIONS="$$(ECO_METAL_ROUTE_OPTIONS)" \
 	  $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco_metal.tcl \
-	  > $$(ECO_FLOW_$(1))/reports/eco.log 2>&1 || { tail -30 $$(ECO_FLOW_$(1))/reports/eco.log; exit 1; }; \
+	  > $$(ECO_FLOW_$(1))/reports/eco.log 2>&1 || { tail -30 $$(ECO_FLOW_$(1))/reports/eco.log; rm -f $$<; exit 1; }; \
 	echo "eco $$$$(( $$$$(date +%s) - start ))" >> $$(ECO_FLOW_$(1))/reports/times.txt
 	grep -E '^(Cells|Nets|Parasitics|Spares used by|Result|  (func|shift) )' $$(ECO_FLOW_$(1))/reports/eco.rpt
 
