@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk: scan shift, reset simulation and ECO room checks
+# checks.mk: scan shift, reset simulation, ECO room and mask checks
 # -----------------------------------------------------------------------------
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -116,8 +116,35 @@ $(CHECKS_OUT)/eco_room.rpt: $(CHECKS_HASH)/eco_room.hash
 $(CHECKS_OUT)/eco_room_test.rpt: $(CHECKS_HASH)/eco_room_test.hash
 	$(call checks_run,FLOW_HOME=$(CHECKS_FLOW_HOME) tclsh scripts/test_eco_room.tcl $(CHECKS_DEF) $(CHECKS_OUT)/eco_room_test)
 
+# -----------------------------------------------------------------------------
+# Mask compare of a metal-only ECO
+# -----------------------------------------------------------------------------
+
+MASK_START_GDS ?= $(CHECKS_ROOT)/build/eco/tda_100/src/build/tda/flow/final.gds
+MASK_START_DEF ?= $(CHECKS_ROOT)/build/eco/tda_100/src/build/tda/flow/final.def
+MASK_ECO_GDS   ?= $(CHECKS_ROOT)/build/eco/tda_100_eco3/flow/final.gds
+MASK_ECO_DEF   ?= $(CHECKS_ROOT)/build/eco/tda_100_eco3/flow/final.def
+MASK_TOP       ?= tda
+MASK_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+MASK_VERSION    = $(MASK_PYTHON) -c "import klayout; print(klayout.__version__)"
+MASK_SCRIPTS    = $(CHECKS_MAKE) $(CHECKS_ROOT)/scripts/mask_compare.py
+MASK_CELLS      = $(CHECKS_FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+
+$(CHECKS_HASH)/mask_compare.hash: checks-force
+	$(call checks_hash,$(MASK_START_GDS) $(MASK_START_DEF) $(MASK_ECO_GDS) $(MASK_ECO_DEF) $(MASK_SCRIPTS),$(MASK_VERSION))
+
+$(CHECKS_HASH)/mask_compare_test.hash: checks-force
+	$(call checks_hash,$(MASK_CELLS) $(MASK_SCRIPTS) $(CHECKS_ROOT)/scripts/test_mask_compare.sh,$(MASK_VERSION))
+
+$(CHECKS_OUT)/mask_compare.rpt: $(CHECKS_HASH)/mask_compare.hash
+	$(call checks_run,$(MASK_PYTHON) scripts/mask_compare.py $(MASK_START_GDS) $(MASK_START_DEF) \
+	  $(MASK_ECO_GDS) $(MASK_ECO_DEF) $(MASK_TOP))
+
+$(CHECKS_OUT)/mask_compare_test.rpt: $(CHECKS_HASH)/mask_compare_test.hash
+	$(call checks_run,PYTHON_EXE=$(MASK_PYTHON) FLOW_HOME=$(CHECKS_FLOW_HOME) bash scripts/test_mask_compare.sh)
+
 # Each target ends on its report's verdict, also when nothing had to run
-.PHONY: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test checks
+.PHONY: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test mask-compare mask-compare-test checks
 scan-shift: $(CHECKS_OUT)/scan_shift.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
 scan-shift-test: $(CHECKS_OUT)/scan_shift_test.rpt
@@ -129,6 +156,10 @@ xcheck-test: $(CHECKS_OUT)/xcheck_test.rpt
 eco-room: $(CHECKS_OUT)/eco_room.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
 eco-room-test: $(CHECKS_OUT)/eco_room_test.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+mask-compare: $(CHECKS_OUT)/mask_compare.rpt
+	@echo "$(notdir $<): $$(tail -n 1 $<)"
+mask-compare-test: $(CHECKS_OUT)/mask_compare_test.rpt
 	@echo "$(notdir $<): $$(tail -n 1 $<)"
 checks: scan-shift scan-shift-test xcheck xcheck-test eco-room eco-room-test
 
