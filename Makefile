@@ -102,6 +102,7 @@ ci-rest:
 	$(MAKE) clear-end
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 	$(MAKE) grade-spares
+	$(MAKE) mask-compare-test
 
 # The routed netlist proved equal to the RTL. Sign-off's own RTL check leaves
 # some compare points of the lanes' multipliers to random cycles.
@@ -116,20 +117,23 @@ power-sources: flow-final
 
 # From a clean checkout: the base to GDS and its sign-off, then each ECO as
 # an edit of the routed database before it, which reads that level's
-# sign-off parasitics, and its own sign-off, then the speed grade from its
-# own synthesis, one level at a time. Then every own check and the hand-off
-# views of the base, the second revision and the grade. Every step runs, and
+# sign-off parasitics, and its own sign-off, then the speed grade's revision
+# B from its own synthesis and the metal-only ECO 3 on it, one level at a
+# time. Then every own check, the mask compare among them, and the hand-off
+# views of the base, the second revision, the grade and ECO 3. Every step runs, and
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
 # options to each sign-off run (--release applies the release bars).
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS  = checks saturation clear-end equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks
+SIGNOFF_CHECKS  = checks saturation clear-end equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks \
+                  eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 mask-compare mask-compare-test
 
 signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \
-	for level in tda tda_eco1 tda_eco2 $(GRADE); do \
+	for level in tda tda_eco1 tda_eco2 $(GRADE) tda_100_eco3; do \
 	  case $$level in \
-	    tda_eco*)  $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
-	    $(GRADE))  $(MAKE) grade-layout || failed="$$failed grade-layout";; \
+	    tda_eco*)     $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
+	    $(GRADE))     $(MAKE) grade-layout || failed="$$failed grade-layout";; \
+	    tda_100_eco3) $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
 	  esac; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$level"; \
@@ -137,7 +141,7 @@ signoff: flow-final power-sources
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	for revision in base tda_eco2 $(GRADE); do \
+	for revision in base tda_eco2 $(GRADE) tda_100_eco3; do \
 	  $(MAKE) handoff handoff-check REV=$$revision || failed="$$failed handoff-$$revision"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
