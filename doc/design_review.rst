@@ -289,3 +289,68 @@ review. The table below lists the findings and the run that covers each.
        a cycle late. The queue module proved equal register by register to
        the second revision's, and the grade's netlist proved equal to the
        second revision's RTL (grade run 2).
+
+4. Spare cells and the metal-only ECO
+=====================================
+
+The plan's section for revision B's spare cells and ECO 3 was reviewed the
+same way, by one reviewer who had no part in it, against the requirements.
+Four faults were shown, two of them serious, and the plan was fixed before
+the spare plan and the ECO were built. The table below lists the findings
+and the runs that cover each (revision B in grade run 4,
+``runs/grade_4.rst``, and ECO 3 in ECO 3 run 1, ``runs/eco3_1.rst``).
+
+.. list-table:: Review findings of the spare cells and ECO 3
+   :header-rows: 1
+   :widths: 14 30 8 26 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R28. The nearest clock leaf can be a gated one
+     - A sticky bit taken from a cluster beside the descriptor unit joins its
+       gated leaf. A front close with a bin at 65,535 sets it, the gate stops
+       between closes, and the next snapshot's one-cycle clear reaches a
+       stopped flop, so a later snapshot with no saturated descriptor reads 1
+       again. A view's gated leaf fails the same way while the view is off.
+     - Serious
+     - New flops join the nearest clk leaf whose clock path has no gating
+       cell, beside ``tda_status``. The ECO script stops on a gated path, and
+       the leaf's existing sinks are timed again at ff for hold.
+     - ``test=saturated`` of the ECO bench. Its step with a snapshot several
+       lines after a saturated close fails on a copy of the RTL with the
+       flags on the descriptor unit's gated clock, and its disable step on a
+       copy with them on the view's gated clock. The
+       script's own test stops on a gated leaf. The routed netlist is proved
+       equal to the patched RTL.
+   * - R29. Detecting 65,535 at the lanes costs spares and slack
+     - Three 16-bit compares a cycle take about 45 two-input spares beside
+       the lanes, load the bin registers that start the pair-count path by
+       0.15 to 0.3 ns at ss with no resizing allowed, and set the bit for a
+       label cleared below the minimum count, which sends no descriptor.
+     - Serious
+     - The bit is set from the header's bits 24 and 25 when the descriptor is
+       counted, 20 gates and 4 flops in all.
+     - The small-close step of ``test=saturated`` fails on copies that set
+       the flag on a small close. Setup slack of the ECO at ss is that of
+       revision B (ECO 3 run 1).
+   * - R30. Four new flops in one chain break the chain balance
+     - Chains 0 to 6 are balanced within one flop, and one chain four flops
+       longer fails the project's own scan check.
+     - Minor
+     - Each new flop joins the chain nearest its cluster, the shorter chains
+       first.
+     - Chains of 1,022 flops on six chains and 1,021 on one after the ECO.
+       The chain trace and the scan shift simulation pass on the ECO's
+       netlist (ECO 3 run 1).
+   * - R31. The GDS compare left the met4 grid straps out
+     - The change's routes use met4 and via1 to via3, so a moved strap or via
+       stack under them passes a compare of layers alone.
+     - Minor
+     - The grid's special wiring of both DEFs is compared shape by shape as
+       well, and drawn into both GDS files.
+     - ``make mask-compare-test`` fails on a copy with one met4 strap moved,
+       one via4 moved and one cell moved. The compare of revision B with
+       ECO 3 passes.

@@ -1246,9 +1246,9 @@ ff, 1.95 V,     1.439 to 1.685              0.094    1.454 to 1.682             
 
 The grade's tree is about 1.2 ns longer at the slow corner than release
 1.0's and than the grade's first layout, with the same settings and a
-similar wire length (129 mm). The cause was not traced. The longer tree
-costs the port paths part of their derate, and every class still meets. No
-useful skew is used.
+similar wire length (129 mm). The longer tree costs the port paths part of
+their derate, and every class still meets. No useful skew is used. Section
+16.3 gives the cause and revision B's tree, which replaces this one.
 
 15.5 Power and drop
 -------------------
@@ -1284,3 +1284,179 @@ Event queue logic                   look-up by multiplexer    decoded look-up, p
 Layout                              ECO of the base           own synthesis and layout
 Outline, pins, macros, grid         as the base               unchanged
 =================================== ========================= =========================
+
+16. Revision B of the grade
+===========================
+
+The grade is the revision that goes on the next chip, so its layout carries
+spare cells, and the first change after its tape-out is made in metal alone
+(section 17). Revision B keeps the grade's name, limits, function and
+floorplan. It is laid out again from synthesis with the spare cells and with
+the clock tree of section 16.3 (``eco/tda_100/30-revision-b.patch``).
+
+16.1 Spare cells
+----------------
+
+Each cluster holds the cells below and one tie cell. The types follow what
+the first two ECOs added (NAND2, OAI21, OAI22, NOR2, the inverter and the
+full adder were their commonest cells), plus what a metal-only change cannot
+get from new cells: the design's scan flop with asynchronous reset, a
+multiplexer, an XOR, a buffer that drives about 1 mm of wire and a delay
+cell for hold.
+
+================= ======== ===============================================
+Cell              Count    Use
+================= ======== ===============================================
+``sdfrtp_1``      2        New register with reset, on a clk leaf and chain
+``nand2_1``       2        General logic
+``nor2_1``        1        General logic
+``a21oi_1``       1        AND-OR-invert
+``o21ai_0``       1        OR-AND-invert
+``o22ai_1``       1        OR-AND-invert, two pairs
+``xor2_1``        1        Compare, parity
+``mux2_1``        1        Select, hold register with enable
+``inv_1``         2        Polarity
+``buf_8``         1        Drives about 1 mm of wire
+``dlygate4sd3_1`` 1        Hold delay
+``fa_1``          1        Adder bit
+``conb_1``        1        Tie low for every spare input
+================= ======== ===============================================
+
+Every spare input is tied to its cluster's tie low output (net
+``spare_NN_low``) and every output is left open. The spare flops' clock,
+scan enable and scan input are therefore tied low, so in revision B they
+are neither clock sinks nor in a chain.
+
+The spacing follows from the wire that a metal-only change can afford at
+10 ns. A spare gate has no resizing, so a 250 um route on met2 and met3
+(about 50 fF) is driven by a NAND2 in about 0.35 ns at the slow corner. A
+change of four gates with two such routes then takes under 3 ns, well
+inside the 8.1 ns of a register-to-register stage (section 15.2), so no
+register may lie more than about 250 um from a cluster. The clusters are
+sited by ``flow/spares.tcl`` from the registers' places after global
+placement:
+
+1. One cluster at the centre of each unit that late changes are likely to
+   touch: the ring, the status logic, the descriptor unit, each of its two
+   lanes, the output unit, each event queue and each of the six bank ports
+   (14 clusters).
+2. Then, while a register lies more than 225 um (the reach less 10% for
+   legalization and the cluster's own width) from every cluster, a cluster at
+   the centre of the registers within 225 um of the farthest one (18
+   clusters).
+
+Each site is moved to the nearest register's place, so that no cluster
+lands on a macro or in the notch. The cells are placed about the site before
+legalization, then fixed and marked do-not-touch, so no repair, clock tree
+or filler step moves, resizes or uses them. The settings state the cluster
+count (32), and the placed check holds the layout to it.
+
+=============================== ===================================
+Figure (revision B)             Value
+=============================== ===================================
+Clusters                        32 (14 at units, 18 for reach)
+Spare cells and ties            480 and 32
+Area                            5,325 um2, 1.08% of the cell area
+Largest cluster radius          26.9 um
+Farthest register               221.5 um from a cluster (placed)
+=============================== ===================================
+
+The spares add only leakage, and nothing reads their outputs, so
+equivalence is unaffected.
+
+16.2 Checks of the spare plan
+-----------------------------
+
+``make check-spares`` holds a placed or routed DEF to the settings: the
+cell count of each type in each cluster, one tie cell, the cluster count,
+every spare fixed, every input on its cluster's tie net and every output
+open, no spare pin on a clock net, no spare in a chain, each cluster within
+60 um of its centre and every register within 250 um of a cluster.
+``make check-spares-test`` shows it failing on copies with the highest
+cluster removed, a spare input moved off the tie net, a spare left unfixed,
+a spare clock pin on a register's clock net and a spare in the chain list.
+The grade's checks run both on the placed layout and the first on the routed
+one. The floorplan check, the placed check and the chain trace count spare
+flops that are still tied off apart from the registers that they hold.
+
+16.3 Clock tree
+---------------
+
+The grade's first layouts had a ``clk`` tree about 1.2 ns longer at the
+slow corner than release 1.0's, with the same skew bound and a similar
+wire length. The tree builder's log and the tree read level by level
+(``flow/clock_levels.tcl``) showed the cause. Given no list of cells, the
+builder kept the grade's tree to the clock buffer family, which its own log
+reports as 23% more latency, and built it 11 to 16 levels deep of
+``clkbuf_8`` and ``clkbuf_16``, about 0.4 ns a level at the slow corner. In
+release 1.0 the same step had built the base's tree from inverters and
+buffers, about 0.25 ns a level. The clock gates were rooted at levels 5 to
+7 in both, so the gated branches were not the cause. Revision B gives the
+builder the inverters and buffers of the base's tree (``TDA_CLOCK_CELLS``).
+The table below gives insertion and skew after routing, with the SRAM
+clock pins (grade run 4, ``runs/grade_4.rst``).
+
+========================== ===================== =====================
+clk at ss, 1.60 V, 100 C   Revision A            Revision B
+========================== ===================== =====================
+Insertion, registers       4.315 to 4.547 ns     2.853 to 3.014 ns
+Insertion, SRAM clock pins 4.341 to 4.604 ns     2.806 to 2.969 ns
+Mean insertion             4.413 ns              2.893 ns
+Skew, registers            0.233 ns              0.161 ns
+Skew with the SRAMs        0.290 ns              0.209 ns
+========================== ===================== =====================
+
+17. ECO 3 on revision B
+=======================
+
+ECO 3 (``tda_100_eco3``) adds the read-only ring register SATURATED at 0x04
+and makes VERSION read 0x0101 (interface specification, sections 5.2 and
+5.4). Its RTL is a patch of the grade (``eco/tda_100_eco3/10-rtl.patch``),
+and its layout is a metal-only edit of revision B's routed database.
+
+17.1 Logic
+----------
+
+The descriptor unit sends the OR of its header's bits 24 and 25
+(``header_saturated``) to ``tda_status``. Each view's flag
+(``u_status.saturated``) is set where the view's descriptor counter counts,
+from the registered descriptor event and that OR, and is copied and cleared
+with the counters. The copies are bits 192 and 193 of the snapshot data, so
+the qualified crossing of the snapshot data covers them. The header's bits
+hold from the end of the descriptor's pass to the next grant, at least ten
+edges later, so they still belong to the descriptor that the counter counts
+two edges after the pass. Flags and copies are clocked by ungated ``clk``.
+The ring's read of 0x04 and VERSION's bit 0 are ORed into the byte-2 load of
+``ring_out_data``. The change takes 4 flops and 20 gates and loads neither
+the lanes, the bank ports nor the pair-count accumulators.
+
+17.2 Metal-only edit
+--------------------
+
+``flow/eco_metal.tcl`` binds a gate table (``flow/eco3_table.tcl``) to
+revision B's spare cells. The table is written in the spare types and reads
+database nets that it finds by their function over named registers, proved
+equal over every value of their leaves. Each gate takes the nearest free
+spare of its type to a named place, and no spare moves. The rules are
+these:
+
+1. No cell is added, removed, resized or moved, and the filler cells stay,
+   so only mcon, met1 to met4 and via1 to via3 may differ, and met4 only
+   away from the grid's straps. Hold and slew are mended with spare buffers
+   and delay cells alone, and no antenna diode is added.
+2. A new flop's clock joins the nearest clk leaf whose path to the port
+   holds no clock gate, since a gated leaf would miss the snapshot's copy
+   and clear edges (review R28). The script stops on a gated path, and the
+   leaf's existing sinks are timed again at ff for hold.
+3. Each new flop joins the clk chain stitched nearest its cluster, the
+   shorter chains first, so chains 0 to 6 stay within one flop (review R30).
+4. Only the touched nets are routed again. met5 and its fill stay as
+   revision B drew them.
+
+The sign-off configuration ``signoff/tda_100_eco3.toml`` takes the grade's
+limits, freezes revision B's base layers, ports, pins, pin order, outline
+and clock tree (the joined spare flops excepted as new sinks), and keeps
+met5 and via4. Its goals are no cell added and none moved.
+``make mask-compare`` compares both GDS files flat on every layer below mcon
+and on met5 and via4, and the grid's special wiring of both DEFs shape by
+shape (review R31).

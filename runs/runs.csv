@@ -47,3 +47,4 @@ recheck_2_tda_100,2026-12-24,7809932,sign-off,0.274,0.000,0.089,0,0,,"signoff ru
 ci_5,2026-12-24,7809932,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 785 s (aim 1,200), clear-end check and its test included"
 recheck_2_tda_eco2,2026-12-24,87ec525,sign-off,0.705,0.000,0.098,0,0,,"signoff run -j 8 (version 1.6d) with the density deck: SIGNOFF PASS, 31 checks, 3,505 s; mutants 29/30, control 19/20 (survivors 12, 100)"
 eco3_1,2026-12-24,5dca68f,ECO layout,0.316,0.000,0.084,0,0,,"metal-only ECO 3 on revision B: 20 gates and 4 flops on spares, 5 spare buffers on scan hops, 0 cells added, removed, resized or moved; equivalent; sign-off slack and frozen PASS, electrical FAIL on two scan hops (0.80 and 0.63 ns slew against 0.5)"
+grade_4,2026-12-24,1812f38,sign-off,0.317,0.000,0.084,0,0,500312,"revision B, 32 spare clusters and a clock tree of inverters and buffers: signoff run -j 8 --record SIGNOFF PASS, 29 checks, 4,462 s; clk mean arrival 2.789 ns at ss (4.252), port register skew 0.039 ns; mutants 29/30, control 19/20 (survivors 12, 100); final DEF 2e182e62006f8fb5"

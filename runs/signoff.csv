@@ -24,21 +24,21 @@ tda_100,bench_fill_close_latency_cycles,986
 tda_100,bench_fill_event_cycles,1757
 tda_100,bench_lanes,2
 tda_100,bench_line_event_cycles,1757
-tda_100,cell_area_um2,496755
+tda_100,cell_area_um2,500312
 tda_100,close_latency,145
 tda_100,core_area_um2,8.09858e+06
 tda_100,die_area_um2,8.21854e+06
 tda_100,excepted_endpoints,7542
 tda_100,exceptions,16
-tda_100,hold_slack_ns,0.089212
+tda_100,hold_slack_ns,0.083541
 tda_100,line_event_cycles,1757
 tda_100,max_delays_ns,30
 tda_100,period_ns,10
-tda_100,power_mw,144.878
-tda_100,setup_slack_ns,0.273661
+tda_100,power_mw,143.772
+tda_100,setup_slack_ns,0.317359
 tda_100,synth_cells,32228
 tda_100,timed_endpoints,40340
-tda_100,wire_length_um,2.27654e+06
+tda_100,wire_length_um,2.25204e+06
 tda_eco1,bench_close_latency_cycles,145
 tda_eco1,bench_fill_close_latency_cycles,986
 tda_eco1,bench_fill_event_cycles,1757
