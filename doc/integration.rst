@@ -416,30 +416,31 @@ clock tree were laid out anew, so its views come from its own layout
 budgets in ns are unchanged, and a segmenter of ``tda_eco2``'s latency
 (section 9) serves it. ``ring_clk`` and the shift mode are unchanged.
 
-The grade's clock tree is longer than the other revisions'. Its insertion
+Revision B of the grade carries 32 clusters of spare cells for metal-only
+changes and a shorter clock tree (specification, section 16). Its insertion
 delays are given below, rising edge, in ns, from the clock report of grade
-run 2 (``runs/grade_2.rst``).
+run 4 (``runs/grade_4.rst``).
 
 =============== ========== ======== ========= ================== ==============
 Corner          clk        clk      clk       clk at SRAM pins   ring_clk
                 earliest   mean     latest    latest             mean
 =============== ========== ======== ========= ================== ==============
-ss_100C_1v60    3.904      4.413    4.547     4.604              1.605
-tt_025C_1v80    2.165      2.446    2.513     2.525              0.898
-ff_n40C_1v95    1.439      1.639    1.685     1.682              0.604
+ss_100C_1v60    2.538      2.892    3.014     2.969              1.114
+tt_025C_1v80    1.424      1.630    1.704     1.672              0.633
+ff_n40C_1v95    0.965      1.111    1.160     1.142              0.430
 =============== ========== ======== ========= ================== ==============
 
 The chip's tree must deliver ``clk`` to the segmenter's and the classifier's
 registers within the budgets of section 3 of this mean arrival. The delivered
-SDCs of the grade resolve the arrival at the slow corner as 4.466 ns late and
-4.041 ns early (``clk``) and 1.586 and 1.435 ns (``ring_clk``). The port
-slack check of the grade's views passed at every mode and corner, with the
-worst difference 4.2 ps at the slow corner, and the model check at 6.0 ps,
-on the grade's layout (final.def df72ad3d) with the parasitics of its whole
-sign-off run. Compared at each corner with that corner's model (recheck run
-1), the worst differences were 6.0, 3.4 and 2.1 ps at ss, tt and ff.
+SDCs of revision B resolve the arrival at the slow corner as 2.929 ns late and
+2.650 ns early (``clk``) and 1.079 and 0.976 ns (``ring_clk``), against 4.466
+and 4.041 ns for release 1.1's grade. The port slack check of revision B's
+views passed at every mode and corner, with the worst difference 5.1 ps at
+the slow corner, and the model check of each corner's view passed with the
+worst differences 5.3, 4.9 and 2.4 ps at ss, tt and ff, on its layout
+(final.def 2e182e62) with the parasitics of its whole sign-off run.
 
-The grade draws 144.9 mW with the workload at 10 ns, and its own grid drops
-0.50% (8.93 mV), at the same SRAM as the other revisions. The chip's grid may
+Revision B draws 143.8 mW with the workload at 10 ns, and its own grid drops
+0.49% (8.90 mV), at the same SRAM as the other revisions. The chip's grid may
 therefore drop at most 1.50% (27.0 mV) on each rail up to the feed points
 for this grade.
