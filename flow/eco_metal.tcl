@@ -203,6 +203,8 @@ source $root/flow/route_layers.tcl
 global_route -start_incremental
 
 set eco::touched {}
+set eco::long_net     [expr {$::env(ECO_LONG_NET) * $dbu}]
+set eco::buffer_reach [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
 eco::read_chains $::env(ECO_CHAINS)
 eco::make_outputs $block $prefix
 eco::wire_inputs
@@ -231,6 +233,29 @@ proc nearest_register_pin {pattern pin near {only {}}} {
   lrange $best 1 2
 }
 
+# A flop far from the named registers takes the nearest reset net of the
+# same source and polarity, so that no reset net is drawn across the die
+proc nearest_reset {source near} {
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set d [eco::distance [eco::location $inst] $near]
+    if {$best ne "" && $d >= [lindex $best 0]} {
+      continue
+    }
+    if {[eco::reset_source $net] eq $source} {
+      set best [list $d $net $inst]
+    }
+  }
+  lrange $best 1 2
+}
+
 set clk_chains [lrange [lsort -integer [array names eco::chains]] 0 end-1]
 note "Chain lengths before: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
 set new_flops {}
@@ -239,8 +264,6 @@ foreach item $eco::items {
     lappend new_flops $eco::spare_of([dict get $item name])
   }
 }
-set eco::scan_long  [expr {$::env(ECO_LONG_NET) * $dbu}]
-set eco::scan_reach [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
 set chain_of [eco::assign_chains $block $new_flops $clk_chains]
 
 set successors {}
@@ -255,6 +278,7 @@ foreach item $eco::items {
   lassign [dict get $flop_leaf $name] leaf branch
   eco::rewire [$flop findITerm CLK] $leaf
   lassign [nearest_register_pin [dict get $item reset_like] RESET_B $near] reset reset_from
+  lassign [nearest_reset [eco::reset_source $reset] $near] reset reset_from
   eco::rewire [$flop findITerm RESET_B] $reset
   lassign [nearest_register_pin * SCE $near $leaf] enable enable_from
   eco::rewire [$flop findITerm SCE] $enable
@@ -277,21 +301,25 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 
 # Loads that a new or newly loaded net reaches beyond the limit are driven
 # by a spare buffer within reach of the driver, and the nearer loads stay on
-# the net. The longest nets are served first. Delay cells are kept for hold,
+# the net. A spare buffer's own net is allowed the longer span, and its far
+# loads take a second buffer on the way. Delay cells are kept for hold,
 # since their output is no stronger than the gates'.
 set long_net [expr {$::env(ECO_LONG_NET) * $dbu}]
 set reach    [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
+set span     [expr {$::env(ECO_BUFFER_SPAN) * $dbu}]
 proc far_loads {net loads} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [eco::cell_type [$driver getInst]] eq "buf_8"} {
+  if {$driver eq "NULL"} {
     return {}
   }
+  set strong [expr {[eco::cell_type [$driver getInst]] eq "buf_8"}]
+  set limit [expr {$strong ? $::span : $::long_net}]
   set near [eco::iterm_location $driver]
   set far {}
   set length 0
   foreach iterm $loads {
     set d [eco::distance [eco::iterm_location $iterm] $near]
-    if {$d > $::long_net} {
+    if {$d > $limit} {
       lappend far $iterm
       set length [expr {max($length, $d)}]
     }
@@ -299,10 +327,11 @@ proc far_loads {net loads} {
   if {$far eq ""} {
     return {}
   }
-  list $length $net $far
+  list $length $net $far $strong
 }
 
 set long_nets {}
+set database_loads [dict create]
 foreach item $eco::items {
   if {[dict get $item kind] eq "drive"} {
     continue
@@ -318,6 +347,21 @@ foreach item $eco::items {
   if {$entry ne ""} {
     lappend long_nets $entry
   }
+  set spare $eco::spare_of([dict get $item name])
+  foreach {pin source} [dict get $item pins] {
+    if {[info exists eco::nets($source)]} {
+      set iterm [$spare findITerm $pin]
+      dict lappend database_loads [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+
+# Table pins on database nets, whose existing loads stay where they are
+dict for {name loads} $database_loads {
+  set entry [far_loads [$block findNet $name] $loads]
+  if {$entry ne ""} {
+    lappend long_nets $entry
+  }
 }
 foreach iterm $scan_inputs {
   set entry [far_loads [$iterm getNet] [list $iterm]]
@@ -325,13 +369,44 @@ foreach iterm $scan_inputs {
     lappend long_nets $entry
   }
 }
-foreach entry [lsort -integer -decreasing -index 0 $long_nets] {
-  lassign $entry length net far
+proc farther {near a b} {
+  expr {[eco::distance [eco::iterm_location $b] $near] - [eco::distance [eco::iterm_location $a] $near]}
+}
+
+# Second buffer for a spare buffer's far loads: the free one with the
+# shortest way from the driver to the farthest load, both legs in the span
+proc take_relay {near target} {
+  set best ""
+  foreach inst [dict get $eco::free buf_8] {
+    set first [eco::distance [eco::location $inst] $near]
+    set second [eco::distance [eco::location $inst] $target]
+    if {$first <= $::span && $second <= $::span && ($best eq "" || $first + $second < [lindex $best 0])} {
+      set best [list [expr {$first + $second}] $inst]
+    }
+  }
+  if {$best eq ""} {
+    return NULL
+  }
+  eco::take_spare buf_8 [eco::location [lindex $best 1]] [list [lindex $best 1]]
+}
+
+# Weak drivers take their buffers first, longest net first, since only a
+# buffer within reach serves them, while a spare buffer's far loads may take
+# any on the way
+set long_nets [concat [lsort -integer -decreasing -index 0 [lsearch -all -inline -index 3 $long_nets 0]] \
+                      [lsort -integer -decreasing -index 0 [lsearch -all -inline -index 3 $long_nets 1]]]
+foreach entry $long_nets {
+  lassign $entry length net far strong
   set near [eco::iterm_location [$net getFirstOutput]]
-  set spare [eco::take_spare buf_8 $near {} $reach]
+  if {$strong} {
+    set target [eco::iterm_location [lindex [lsort -command [list farther $near] $far] 0]]
+    set spare [take_relay $near $target]
+  } else {
+    set spare [eco::take_spare buf_8 $near {} $reach]
+  }
   if {$spare eq "NULL"} {
     note [format "Net %s reaches %.0f um, and no spare buffer lies within %s um of its driver" \
-      [$net getName] [microns $length] $::env(ECO_BUFFER_REACH)]
+      [$net getName] [microns $length] [expr {$strong ? $::env(ECO_BUFFER_SPAN) : $::env(ECO_BUFFER_REACH)}]]
     continue
   }
   set label [string map {\\ "" [ _ ] _} [$net getName]]
@@ -399,15 +474,35 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Slew, capacitance and fanout of the new nets on placement estimates
+# Lines of a limit report on pins of the given nets
+proc violations_on {report nets} {
+  set lines {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    set pin [lindex [split [string trim $line]] 0]
+    if {![string match */* $pin]} {
+      continue
+    }
+    set inst [$::block findInst [eco::db_name [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $nets} {
+      lappend lines $line
+    }
+  }
+  close $handle
+  return $lines
+}
+
+# Slew, capacitance and fanout of the new and rewired nets on placement
+# estimates
 read_mode func
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_estimate.rpt
-set bound [lmap {name spare} [array get eco::spare_of] {$spare getName}]
-set handle [open $reports/electrical_estimate.rpt]
-set estimate_violations [lsearch -all -inline -regexp [split [read $handle] "\n"] [join [lmap cell $bound {string map {. \\.} $cell}] |]]
-close $handle
+set estimate_violations [violations_on $reports/electrical_estimate.rpt [lsort -unique $eco::touched]]
 if {$estimate_violations ne ""} {
-  note "Electrical misses on new cells before routing:"
+  note "Electrical misses on new and rewired nets before routing:"
   foreach line $estimate_violations {
     note "  $line"
   }
@@ -478,14 +573,14 @@ foreach mode {shift func} {
   }
 }
 
-read_mode func
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.rpt
-set bound [lmap {name spare} [array get eco::spare_of] {$spare getName}]
-set handle [open $reports/electrical_after.rpt]
-foreach line [lsearch -all -inline -regexp [split [read $handle] "\n"] [join [lmap cell $bound {string map {. \\.} $cell}] |]] {
-  fail "electrical limit on a new cell: [string trim $line]"
+# Every pin of a new or rewired net, in both modes
+foreach mode {func shift} {
+  read_mode $mode
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after_$mode.rpt
+  foreach line [violations_on $reports/electrical_after_$mode.rpt [lsort -unique $eco::touched]] {
+    fail "electrical limit in $mode mode on a new or rewired net: [string trim $line]"
+  }
 }
-close $handle
 
 # -----------------------------------------------------------------------------
 # Metal fill

@@ -11,9 +11,11 @@ export ECO_CLOCK_PORT   = clk
 export ECO_CLOCK_BRANCH = 40
 
 # Loads further than ECO_LONG_NET um from a new net's driver get a spare
-# buffer, taken no further than ECO_BUFFER_REACH um from that driver
+# buffer, taken no further than ECO_BUFFER_REACH um from that driver. A spare
+# buffer drives up to ECO_BUFFER_SPAN um before a second one takes over.
 export ECO_LONG_NET     = 120
 export ECO_BUFFER_REACH = 120
+export ECO_BUFFER_SPAN  = 600
 
 # Least hold slack at ff, in ns, of a new or rewired pin before routing
 export ECO_HOLD_MARGIN  = 0.05

@@ -129,6 +129,25 @@ proc eco::place {name register} {
   set places($name) [location [register_inst $register]]
 }
 
+# A place at the centre of a spare cluster, for cells that must sit beside
+# that cluster's flops
+proc eco::cluster_place {name cluster} {
+  variable places
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${cluster}_* [$inst getName]]} {
+      lassign [location $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq ""} {
+    utl::error FLW 982 "The database has no spare cluster $cluster"
+  }
+  set places($name) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 # A gate: its spare type, place and input pins with table names. Its output
 # net takes the gate's name. TYPE:PIN names the output of a cell with two.
 proc eco::gate {name type place args} {
@@ -280,6 +299,8 @@ proc eco::rewire {target net} {
 proc eco::signal_net {name near} {
   variable nets
   variable output_net
+  variable long_net
+  variable buffer_reach
   if {[info exists output_net($name)]} {
     return $output_net($name)
   }
@@ -290,7 +311,33 @@ proc eco::signal_net {name near} {
       set best [list $d $net]
     }
   }
-  lindex $best 1
+  if {[lindex $best 0] <= $long_net} {
+    return [lindex $best 1]
+  }
+
+  # A far pin takes the net whose driver has a free spare buffer within
+  # reach, by the shortest way through that buffer, since the far load is
+  # moved onto such a buffer later
+  set through ""
+  foreach net $nets($name) {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [iterm_location $driver]
+    set buffer [nearest_free buf_8 $from $buffer_reach]
+    if {$buffer eq ""} {
+      continue
+    }
+    set d [expr {[lindex $buffer 0] + [distance [location [lindex $buffer 1]] $near]}]
+    if {$through eq "" || $d < [lindex $through 0]} {
+      set through [list $d $net]
+    }
+  }
+  if {$through eq ""} {
+    return [lindex $best 1]
+  }
+  lindex $through 1
 }
 
 # Distance from a point to the nearest cell or port of a net
@@ -469,6 +516,35 @@ proc eco::nearest_leaf {leaves flop} {
   return $best
 }
 
+# Source of a reset net through the buffers and inverters of its tree, with
+# the number of inversions on the way
+proc eco::reset_source {net} {
+  variable tree_pattern
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [list port:[$bterm getName] [expr {$inversions % 2}]]
+      }
+      return [list net:[$net getName] [expr {$inversions % 2}]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp $tree_pattern $master]} {
+      return [list [$inst getName]/[[$driver getMTerm] getName] [expr {$inversions % 2}]]
+    }
+    if {[string match *inv* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list "" 0]
+    }
+  }
+  utl::error FLW 981 "The reset path to [$net getName] is longer than 64 cells"
+}
+
 # The stop of the metal-only path: a new sink behind a clock gate would miss
 # edges while the gate is closed
 proc eco::require_free_clock {flop port} {
@@ -494,8 +570,8 @@ proc eco::require_free_clock {flop port} {
 # quarter longer than the shortest.
 proc eco::nearest_link {block flop chain} {
   variable chains
-  variable scan_long
-  variable scan_reach
+  variable long_net
+  variable buffer_reach
   lassign [location $flop] x y
   set members $chains($chain)
   set links {}
@@ -513,22 +589,30 @@ proc eco::nearest_link {block flop chain} {
     if {$hops > $bound} {
       break
     }
-    if {$hop <= $scan_long || [buffer_within $from $scan_reach]} {
+    if {$hop <= $long_net || [buffer_within $from $buffer_reach]} {
       return [list $hops $position]
     }
   }
   lrange [lindex $links 0] 0 1
 }
 
-# Whether a free spare buffer lies within reach of a point
-proc eco::buffer_within {near reach} {
+# Distance to the nearest free spare of a type within reach, and the spare,
+# without taking it off the free list
+proc eco::nearest_free {type near reach} {
   variable free
-  foreach inst [dict get $free buf_8] {
-    if {[distance [location $inst] $near] <= $reach} {
-      return 1
+  set best ""
+  foreach inst [dict get $free $type] {
+    set d [distance [location $inst] $near]
+    if {$d <= $reach && ($best eq "" || $d < [lindex $best 0])} {
+      set best [list $d $inst]
     }
   }
-  return 0
+  return $best
+}
+
+# Whether a free spare buffer lies within reach of a point
+proc eco::buffer_within {near reach} {
+  expr {[nearest_free buf_8 $near $reach] ne ""}
 }
 
 # New flops go to distinct chains among the shortest, so that the chains
