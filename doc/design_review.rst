@@ -298,7 +298,10 @@ same way, by one reviewer who had no part in it, against the requirements.
 Four faults were shown, two of them serious, and the plan was fixed before
 the spare plan and the ECO were built. The table below lists the findings
 and the runs that cover each (revision B in grade run 4,
-``runs/grade_4.rst``, and ECO 3 in ECO 3 run 1, ``runs/eco3_1.rst``).
+``runs/grade_4.rst``, and ECO 3 in ``runs/eco_3.rst``). When the second ECO
+run moved the front flags to a cluster 230 um from ``tda_status`` to meet
+the slew limit on their scan hops, the change went through the same review
+by another reviewer, who found R32 and R33.
 
 .. list-table:: Review findings of the spare cells and ECO 3
    :header-rows: 1
@@ -354,3 +357,25 @@ and the runs that cover each (revision B in grade run 4,
      - ``make mask-compare-test`` fails on a copy with one met4 strap moved,
        one via4 moved and one cell moved. The compare of revision B with
        ECO 3 passes.
+   * - R32. The spare copies fall outside the snapshot data's crossing
+     - The copies of the flags keep their spare names in the layout
+       (``spare_07_00`` and ``spare_00_00``), so the qualified crossing of
+       ``u_status.snapshot_data`` does not name them, and sign-off's
+       crossings check fails with two unlisted crossings into
+       ``u_ring.ring_out_data``.
+     - Serious
+     - The ECO's sign-off configuration lists the two spare flops as a
+       qualified crossing of their own, with the snapshot data's reason.
+     - Sign-off's crossings check on the ECO's layout (11 of 11).
+   * - R33. A scan link of the ECO loaded a lane register
+     - The rear copy's chain link started at a lane register
+       (``sum_homogeneity[35]``), so its output net gained a spare
+       ``buf_8`` and 120 um of wire, and its worst setup slack fell from
+       7.178 to 7.008 ns, where the plan keeps the change's load off the
+       lanes.
+     - Minor
+     - No chain link of a new flop starts at a flop of the lanes or the
+       bank ports.
+     - The ECO's report of rewired nets, which names no lane or bank port
+       register (ECO 3 run 3).
+

@@ -10,6 +10,11 @@ namespace eval eco {
   variable used_keys
   variable gate_pattern {__(s?dlclkp|dlclkp)_[0-9]+$}
   variable tree_pattern {__(clk)?(buf|inv)_[0-9]+$}
+
+  # No chain link starts at a flop of the lanes or the bank ports, whose
+  # paths have the least slack, since the link's new scan input loads the
+  # flop's output
+  variable quiet_units {^u_descriptor\.g_two_lanes\.|^u_(front|rear)_port_}
 }
 
 # -----------------------------------------------------------------------------
@@ -572,10 +577,14 @@ proc eco::nearest_link {block flop chain} {
   variable chains
   variable long_net
   variable buffer_reach
+  variable quiet_units
   lassign [location $flop] x y
   set members $chains($chain)
   set links {}
   for {set position 0} {$position + 1 < [llength $members]} {incr position} {
+    if {[regexp $quiet_units [lindex $members $position]]} {
+      continue
+    }
     set from [location [$block findInst [db_name [lindex $members $position]]]]
     lassign $from x0 y0
     lassign [location [$block findInst [db_name [lindex $members [expr {$position + 1}]]]]] x1 y1

@@ -89,6 +89,11 @@ scheme = "qualified"
 from   = ["u_status.snapshot_data"]
 reason = "The snapshot copies are held until the next request, and the ring reads them only once the synchronized ack has completed the handshake."
 
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_00_00", "spare_07_00"]
+reason = "The copies of the saturated flags, bits 192 and 193 of the snapshot data, are spare flops of revision B and keep their spare names. Like the other snapshot copies they are held until the next request, and the ring reads them only once the synchronized ack has completed the handshake."
+
 # -----------------------------------------------------------------------------
 # Frozen layout of revision B
 # -----------------------------------------------------------------------------
@@ -101,8 +106,8 @@ reason = "The snapshot copies are held until the next request, and the ring read
 start  = "build/eco/tda_100/src/build/tda/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["spare_*"]
-reason = "The change's flops are spare flops of revision B, whose clock pins join existing clk leaves, so they are new sinks of the frozen clock tree."
+except = ["spare_00_00", "spare_00_01", "spare_07_00", "spare_07_01"]
+reason = "The change's four flops are these spare flops of revision B, whose clock pins join existing clk leaves, so they are new sinks of the frozen clock tree."
 
 [[goal]]
 figure = "cells_added"
