@@ -1460,3 +1460,23 @@ met5 and via4. Its goals are no cell added and none moved.
 ``make mask-compare`` compares both GDS files flat on every layer below mcon
 and on met5 and via4, and the grid's special wiring of both DEFs shape by
 shape (review R31).
+
+17.3 As built
+-------------
+
+The edit takes 31 of the 480 spares from 7 clusters: 20 gates, the 4 flops
+and 7 buffers (``runs/eco_3.rst``). The rear view's flags, the 0x04 decode
+and the ring's OR sit in clusters 00 and 01 beside the ring and status
+registers. The front view's flags and their gates sit in cluster 07, 230 um
+east of ``tda_status``, beside chains 2 and 3. In cluster 01 they needed
+three far scan hops, which broke the slew limit, since the balance rule
+sends the four flops to chains 2 to 6 and the status clusters hold two
+``buf_8`` (ECO 3 runs 1 and 2). Their clock is still an ungated ``clk``
+leaf, and their reset the core reset. The move went through the review of
+section 4 of the design review (R32, R33). Every net over 500 um is driven
+by a spare ``buf_8``.
+
+After this change the free ``buf_8`` nearest the status logic lie in
+clusters 23 and 27. A later revision's spare plan would give the clusters
+beside the ring and status logic a second ``buf_8``, or place spare flops on
+the ungated leaves beside ``tda_status``.
