@@ -9,7 +9,9 @@ sit in an L-shaped outline with the segmenter in the northeast notch. Two
 functional ECOs follow the signed-off base. `tda_eco1` rounds the LBP fractions
 to nearest, and `tda_eco2` adds to it an event ready that falls at six of eight
 queue entries. A speed grade, `tda_100`, has `tda_eco2`'s function with `clk`
-at 100 MHz in the same outline, laid out anew from synthesis.
+at 100 MHz in the same outline, laid out anew from synthesis. Its revision B
+carries 32 clusters of spare cells, and ECO 3 (`tda_100_eco3`), a metal-only
+change on them, adds the ring register SATURATED and VERSION 0x0101.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -19,43 +21,47 @@ design review are in `doc/`.
 ## 1. Targets and results
 
 The table below sets each target of the specification against the measured
-result. Every figure comes from release run 2 on the clean clone of commit
-7134115 (`runs/release_2.rst`), unless the row names another run. The base and
-the ECO revisions share the outline, the SRAM placement, the clock tree and
-the grid. `tda_100` keeps the outline, pins, macros and grid, with its own
-cells and clock tree.
+result. The base and ECO columns come from release run 2 on the clean clone
+of commit 7134115 (`runs/release_2.rst`), unless the row names another run.
+The `tda_100` column is revision B, from its whole sign-off in grade run 4
+at commit 1812f38 (`runs/grade_4.rst`), and the `tda_100_eco3` column from
+its whole sign-off at commit 75b9596 (`runs/eco_3.rst`). The base and the
+first two ECO revisions share the outline, the SRAM placement, the clock tree
+and the grid. `tda_100` keeps the outline, pins, macros and grid, with its own
+cells and clock tree, and `tda_100_eco3` keeps every cell of revision B.
 
-| Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` |
-|---|---|---|---|---|---|
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (`tda_100`: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.274 ns |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.955 ns |
-| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.089 ns |
-| Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 |
-| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 |
-| Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 |
-| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.111 ns |
-| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.50% |
-| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 144.9 mW |
-| Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same |
-| Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged |
-| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,828 (32,228 synthesized) |
-| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | |
-| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid |
-| Equivalence with the RTL | proved | proved (routed netlist, recheck run 2) | proved (patched RTL) | proved (patched RTL) | proved (grade RTL and `tda_eco2`'s; routed netlist, recheck run 2) |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
-| Metal density, the kit's density deck (density run 1) | at most 60% a layer | 11.3% to 32.3% | same | same | 11.4% to 32.3% |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% |
+| Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` (rev. B) | `tda_100_eco3` |
+|---|---|---|---|---|---|---|
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.302 ns (ECO script) |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.981 ns | +5.689 ns (ECO script) |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.095 ns (ECO script) |
+| Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 | 145 |
+| One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 | 1,757 |
+| Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 | 2 |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | not yet measured |
+| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met | met |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | not yet measured |
+| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 143.8 mW | not yet measured |
+| Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same | same |
+| Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged | unchanged |
+| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,357 with 512 spare and tie cells (32,228 synthesized) | 46,357 |
+| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | | 0 added, 0 moved, 31 spares used |
+| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) |
+| Equivalence with the RTL | proved | proved (routed netlist, recheck run 2) | proved (patched RTL) | proved (patched RTL) | proved (routed netlist, grade run 4) | proved (patched RTL) |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | router and antennas clean; DRC, LVS not yet run |
+| Metal density, the kit's density deck | at most 60% a layer | 11.3% to 32.3% (density run 1) | same | same | passed in sign-off's DRC check | not yet run |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 19 of 20 | not yet run |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% | not yet run |
 
 ## 2. Status
 
 The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531).
-The two ECOs and the speed grade are patches in `eco/` on that RTL. All four
-levels, `tda`, `tda_eco1`, `tda_eco2` and `tda_100`, are signed off under the
-release bars in release run 2 (release 1.1, commit 7134115), which gives the
-figures above, and nothing is pending. Later commits were signed off one level
-at a time (section 4.3).
+The two ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
+Release 1.1 (commit 7134115) signed off `tda`, `tda_eco1`, `tda_eco2` and
+`tda_100` under the release bars in release run 2. Release 1.2 is in work:
+revision B of `tda_100` gave `SIGNOFF PASS` at commit 1812f38 (grade run 4),
+and `tda_100_eco3` is in its whole sign-off; its column gives the ECO script's own figures until that run ends. `signoff/pending` is empty. Release 1.2's
+clean-clone `make signoff` has not been run (section 4.3).
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -74,29 +80,44 @@ Closed:
 - The speed grade, a patched copy of `tda_eco2` laid out on the same
   floorplan with the event queue's ready logic restructured (design review
   R27, `runs/grade_1.rst` to `runs/grade_3.rst`).
-- Hand-off views of the base, `tda_eco2` and `tda_100` (`make handoff`, not
-  committed). Each corner's timing model agrees with the routed block at that
+- Revision B of the grade: 32 spare clusters of 15 cells and a tie, sited
+  at the units that late changes touch and so that no register lies over
+  250 um from one, fixed before legalization, and held to the plan by
+  `make check-spares` and its test (specification, section 16). Its clock
+  tree is given inverters and buffers, which took the mean clk insertion at
+  ss from 4.41 to 2.89 ns and register skew from 0.233 to 0.161 ns; the tree
+  builder had kept revision A's tree to the clock buffer family
+  (`runs/grade_4.rst`). The base still rebuilds bit for bit (final DEF
+  ee4daa43cc1e406f).
+- ECO 3 as a metal-only edit of revision B (`runs/eco_3.rst`): 20 gates, 4
+  flops and 7 buffers bound to 31 spares, no cell added, removed, resized or
+  moved, the new flops on ungated clk leaves and the shortest chains
+  (1,022 x6 and 1,021), proved equal to the patched RTL, and
+  `make mask-compare` finds every layer below mcon, met5, via4 and the
+  grid's special wiring unchanged. Its bench run `test=saturated` checks
+  SATURATED per view against the headers of each snapshot's descriptors,
+  small closes, resets, a disable and VERSION, and fails on the grade's RTL
+  and on ten broken copies of the ECO RTL. The review findings R28 to R33
+  are in the design review.
+- Hand-off views of the base, `tda_eco2`, `tda_100` (revision B, port slack
+  within 5.1 ps) and `tda_100_eco3` (`make handoff`, not committed). Each corner's timing model agrees with the routed block at that
   corner within 6.0 ps (`runs/recheck_1.rst`), and the port slack of the
   delivered views alone is within 4.6 ps of sign-off's (integration notes,
   sections 8.2, 8.4 and 10).
-- The first cycle after a view's bank clear ends (design review R27). The
-  interface specification states it (section 3.3), and `make clear-end` shows
-  that the bench's reset run offers an event there in the base, `tda_eco2`
-  and `tda_100`, that none is taken, and that the run fails on a queue that
-  takes it. A late segmenter at the start of a `clk` reset or a bank clear is
-  covered by `test=late_segmenter`, which passes on `tda_eco2` and `tda_100`
-  (specification, section 14.3).
+- The first cycle after a view's bank clear ends (review R27): `make
+  clear-end` shows that no event is taken there in the base, `tda_eco2` and
+  `tda_100`, and fails on a queue that takes it. `test=late_segmenter`
+  covers a late segmenter at a `clk` reset or a bank clear.
 
 Open and limits:
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
   every corner with a 10% derate, so every SRAM slack is an estimate, and the
   SRAMs' power is the specification's 5 mW each plus what their view states.
-- Density at block level is only the kit's density deck, which sign-off runs
-  in its DRC check since commit 320a1b9. It bounds each layer's metal over the
-  whole block from above and has no minimum and no windows, which are for the
-  chip's check (integration notes, section 7). Its DRC check passed alone at
-  every level (`runs/density_1.rst`), and whole sign-offs with it passed at
-  `tda`, `tda_eco2` and `tda_100` (`runs/recheck_2.rst`), not at `tda_eco1`.
+- Density at block level is only the kit's density deck, in sign-off's DRC
+  check since commit 320a1b9. It bounds each layer's metal over the whole
+  block and has no minimum and no windows, which are for the chip's check
+  (integration notes, section 7). Whole sign-offs with it passed at every
+  level but `tda_eco1`, whose DRC check passed alone (`runs/density_1.rst`).
 - Mutant 12 (the descriptor clock gate's test enable held on) survives in
   every revision, because it changes only power and no port can tell it
   apart. Mutant 100, in the divider's digit selection, is equivalent by
@@ -105,26 +126,34 @@ Open and limits:
   20 at `tda`, `tda_eco1` and `tda_eco2` (`runs/mutants_1.rst`, and
   `runs/release_2.rst`, section 4). At `tda_100` the sign-off of recheck run
   2 set mutant 100 aside by a rule of its own, without proof, and drew
-  another, so the grade's 20 of 20 rests on that rule. The rule's stated
+  another, so the grade's 20 of 20 rests on that rule. Revision B's sign-off
+  left mutant 100 a survivor (19 of 20). The rule's stated
   reason (a RAM's idle pins, unused reads, word order or scan mode) does not
   fit a divider condition, and why it took the mutant there alone was not
   found (`runs/recheck_2.rst`).
-- Neither ECO adds a register, so the ECO script's path for new flops (scan
-  flop on an existing clock leaf and chain) ran only on a variant outside the
-  project.
+- The first two ECOs add no register. ECO 3 ran the path for new flops for
+  the first time, on spare flops; the path that creates new flops (ECO 1 and
+  2's script) ran only on a variant outside the project.
+- ECO 3's front flags sit in a cluster 230 um from `tda_status`, because the
+  status clusters hold one `buf_8` each. After it the free buffers nearest
+  the status logic are two clusters away, so a further change there would
+  meet the same limit (specification, section 17.3).
+- The ECO bench's new run brings the bench to 12 runs, sign-off's limit, and
+  the twelve take about 51 s in Verilator, over the 40 s that the bench's
+  settings give per run set. Not covered by it: a descriptor counted at the
+  snapshot's own edge, both flags set in one snapshot, and a small close with
+  N between 1 and MIN_COUNT - 1.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
-- CI (`.ci/run`, `make ci`) passed in 12 minutes 55 s on a clean clone of
-  commit 31543db, within its aim of 20 minutes (`runs/recheck_1.rst`).
-  Sign-off's bench, mutant and coverage checks are its longest path (12.7
-  minutes at 12 cores). The CI service reported 782 s for commit cb6a2b1 and
-  1,631 s for commit 9d31065, where a clean-clone run here of commit f011ef8,
-  which differs from it only in run records and this README, took 1,522 s.
+- CI (`.ci/run`, `make ci`) passed in 785 s on a clean clone of commit
+  7809932 (`runs/recheck_2.rst`), within its aim of 20 minutes. Sign-off's
+  bench, mutant and coverage checks are its longest path. The CI service
+  reported 782 to 1,631 s for earlier commits.
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
   make and copy and patch the checkout again.
-- No clean-clone `make signoff` of a commit after release 1.1 was run (section
-  4.3). Under the release bars nothing was reported open at any level in
-  release run 2.
+- No clean-clone `make signoff` of a commit after release 1.1 was run, so
+  release 1.2 is not cut (section 4.3). Under the release bars nothing was
+  reported open at any level in release run 2.
 
 ## 3. Use
 
@@ -151,9 +180,12 @@ make targets are the following.
 | `make eco-layout` | Each ECO as a scripted edit of the routed database before it |
 | `make eco-checks`, `make eco-equivalence` | Chain trace, frozen SRAM and grid check, scan and reset simulations, and equivalence of each ECO netlist with its patched RTL |
 | `make grade-layout`, `make grade-checks`, `make grade-early` | The speed grade's synthesis and layout in its patched copy, its own checks, and the early sign-off of its placement |
-| `make handoff REV=base`, `REV=tda_eco2` or `REV=tda_100`, `make handoff-check` | Hand-off views in `build/handoff/REV/`, the timing model check and the port slack check of the delivered views |
+| `make check-spares`, `make check-spares-test`, `make grade-spares` | The placed or routed layout against its spare plan, the check's own test, and both on the placed grade |
+| `make eco-layout-tda_100_eco3`, `make eco-checks-tda_100_eco3`, `make eco-equivalence-tda_100_eco3` | ECO 3 as a metal-only edit of revision B, its chain, scan, reset and stop checks, and its equivalence with the patched RTL |
+| `make mask-compare`, `make mask-compare-test` | Revision B's and ECO 3's GDS and grid compared on the layers a metal-only change must keep, and the compare's own test |
+| `make handoff REV=base`, `REV=tda_eco2`, `REV=tda_100` or `REV=tda_100_eco3`, `make handoff-check` | Hand-off views in `build/handoff/REV/`, the timing model check and the port slack check of the delivered views |
 | `make model` | The Murphi models of the event link and the bank pipeline (outside CI) |
-| `make signoff` | From a clean checkout: the base, both ECOs, the grade, the sign-off of each level, the own checks and the hand-off views |
+| `make signoff` | From a clean checkout: the base, both ECOs, the grade's revision B, ECO 3, the sign-off of each level, the own checks and the hand-off views |
 | `make ci` | What CI runs (`.ci/run`) |
 
 A whole sign-off needs about 30 GB of memory and must run alone on the
@@ -187,15 +219,12 @@ as in grade runs 2 and 3. The record is `runs/release_2.rst`.
 
 ### 4.3 Work since release 1.1
 
-The commits since release 1.1 (e93979d to HEAD) change neither the design
-nor the layouts of the four levels. The project's own runs moved to the
-team's tools (`tools/README.rst`), the hand-off model check covers every
-corner, and sign-off's DRC check gained the kit's density deck. Each level
-was laid out or edited again, equal bit for bit, and signed off alone with
-release run 2's figures, but for `tda_eco2`'s control mutants (19 of 20 in
-recheck runs 1 and 2). The routed
-netlists of the base and the grade were proved equal to their RTL
-(`make equivalence-final`), because sign-off's RTL check leaves about 420
-compare points of the lanes' contrast products to random cycles. No
-clean-clone `make signoff` of a commit after release 1.1 was run (about five
-hours on this machine). The record is `runs/release_2.rst`, section 4.
+Release 1.2 adds revision B of the grade and ECO 3 on it. Before it, the
+project's own runs moved to the team's tools (`tools/README.rst`), the
+hand-off model check came to cover every corner, sign-off's DRC check gained
+the kit's density deck, and the routed netlists of the base and the grade
+were proved equal to their RTL (`runs/release_2.rst`, section 4). Release
+1.0's three revisions rebuild bit for bit from this checkout, and release
+1.1's grade layout (final DEF df72ad3d60775788) is built from its release
+commit. A clean-clone `make signoff` of the release commit, which now also
+builds revision B and ECO 3, was not run, so release 1.2 is not cut yet.
