@@ -134,4 +134,52 @@ SATURATED and VERSION, passed 12 of 12 runs on its RTL
 6. Sign-off
 ===========
 
-The whole sign-off of this layout (`signoff run signoff/tda_100_eco3.toml -j 6 --record`) was running when this record was written; its checks up to equiv passed.
+``signoff run signoff/tda_100_eco3.toml -j 6 --record`` ran on this layout at
+commit 3a2920e and took about 4,600 s. A first whole run at -j 8 was stopped
+when the machine ran out of memory in the coverage build (a compiler process
+of 18 GB was killed).
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed, 2373 s
+   PASS  bench        16 of 16 items passed, 2383 s
+   PASS  frozen       9 of 9 items passed, 646 s
+         note: clock_tree: frozen.except allows 4 changes
+   PASS  electrical   19 of 19 items passed, 2606 s
+   PASS  slack        45 of 45 items passed, 2609 s
+   FAIL  gatesim      22 of 24 items passed, 3232 s
+         fail final/test=ring: fails from seed2: %Warning: build/eco/tda_100_eco3/src/tests/cases/lbp_codes.hex:0: $readmem file not found
+         fail final/test=saturated,segmenter_latency=0: fails from seed2, seed3: ... feature_vectors.hex:0: $readmem file not found
+   PASS  mutants      2 of 2 items passed, 3614 s
+   PASS  drc          3 of 3 items passed, 4566 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL tda_100_eco3 (not signed off): 29 passed; failed: gatesim; not applicable: rebuilt, levels, faults, record
+
+The two gate simulation runs failed because their case files were missing
+for a moment. A ``make handoff REV=tda_100_eco3`` started during the run
+depends on the ECO's layout, whose stamp depends on the patched copy, and
+the copy was made again (its inputs' hash had changed with a commit of run
+records), which regenerates the case files. The layout itself was not
+redone (final DEF ``4be81969a534551d`` before and after). A run of the gate
+simulation check alone afterwards (``--only gatesim``) was still running when this record was
+written. The level
+is therefore not signed off by a whole run. A hand-off build must not run
+beside a sign-off of the same level, and ``make signoff`` builds the views
+after every sign-off, so it does not meet this.
+
+=================================== ================ ================
+Figure                              Revision B       tda_100_eco3
+=================================== ================ ================
+Setup, func, ss (ns)                +0.317           +0.316
+Setup, shift, ss (ns)               +5.981           +5.766
+Hold, ff (ns)                       +0.084           +0.084
+Clock mean arrival at ss (ns)       2.789            2.791
+Port register skew at ss (ns)       0.039            0.040
+Power, test=workload, tt (mW)       143.8            143.8
+Static drop, worst rail             0.494%           0.494%
+Mutants, all and control            29 of 30,        29 of 30,
+                                    19 of 20         19 of 20
+Coverage, lines and branches        99.68%, 98.24%   99.69%, 98.26%
+=================================== ================ ================
+
+The survivors are mutants 12 and 100, as at revision B.

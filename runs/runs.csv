@@ -50,3 +50,4 @@ eco3_1,2026-12-24,5dca68f,ECO layout,0.316,0.000,0.084,0,0,,"metal-only ECO 3 on
 grade_4,2026-12-24,1812f38,sign-off,0.317,0.000,0.084,0,0,500312,"revision B, 32 spare clusters and a clock tree of inverters and buffers: signoff run -j 8 --record SIGNOFF PASS, 29 checks, 4,462 s; clk mean arrival 2.789 ns at ss (4.252), port register skew 0.039 ns; mutants 29/30, control 19/20 (survivors 12, 100); final DEF 2e182e62006f8fb5"
 eco3_2,2026-12-24,d673be2,ECO layout,0.316,0.000,0.084,0,0,,"metal-only ECO 3 in a scratch folder with the front flags on spare cluster 07: 7 spare buffers, 0 cells added, removed, resized or moved; worst slew of new and rewired nets 0.436 ns at ss (0.80 in run 1); equivalent, chain trace, scan shift, four-state, frozen and mask compare pass; sign-off slack and frozen PASS, electrical items all pass but the pending row, which is removed"
 eco_3,2026-12-24,75b9596,ECO layout,0.302,0.000,0.095,0,0,,"metal-only ECO 3 run 3, kept: 31 spares (20 gates, 4 flops, 7 buf_8), 0 cells added/removed/resized/moved, chains 1022x6/1021, no chain link in the lanes or bank ports; equivalent, chain trace, scan shift, four-state, mask compare PASS; final DEF 4be81969a534551d"
+eco_3_signoff,2026-12-24,3a2920e,sign-off,0.316,0.000,0.084,0,0,,"signoff run -j 6 --record on ECO 3's kept layout (final DEF 4be81969a534551d): 29 of 30 checks passed, FAIL gatesim on 2 runs whose case files a concurrent hand-off build regenerated; mutants 29/30, control 19/20; about 4,600 s"

@@ -25,33 +25,33 @@ result. The base and ECO columns come from release run 2 on the clean clone
 of commit 7134115 (`runs/release_2.rst`), unless the row names another run.
 The `tda_100` column is revision B, from its whole sign-off in grade run 4
 at commit 1812f38 (`runs/grade_4.rst`), and the `tda_100_eco3` column from
-its whole sign-off at commit 75b9596 (`runs/eco_3.rst`). The base and the
+its whole sign-off at commit 3a2920e on the layout of commit 75b9596 (`runs/eco_3.rst`). The base and the
 first two ECO revisions share the outline, the SRAM placement, the clock tree
 and the grid. `tda_100` keeps the outline, pins, macros and grid, with its own
 cells and clock tree, and `tda_100_eco3` keeps every cell of revision B.
 
 | Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` (rev. B) | `tda_100_eco3` |
 |---|---|---|---|---|---|---|
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.302 ns (ECO script) |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.981 ns | +5.689 ns (ECO script) |
-| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.095 ns (ECO script) |
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.316 ns |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.981 ns | +5.766 ns |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.084 ns |
 | Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 | 145 |
 | One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 | 1,757 |
 | Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 | 2 |
-| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | not yet measured |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | met, 0.040 ns |
 | Slew, capacitance, fanout | Liberty and SDC | met | met | met | met | met |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | not yet measured |
-| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 143.8 mW | not yet measured |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | 0.49% |
+| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 143.8 mW | 143.8 mW |
 | Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same | same |
 | Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged | unchanged |
 | Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,357 with 512 spare and tie cells (32,228 synthesized) | 46,357 |
 | ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | | 0 added, 0 moved, 31 spares used |
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) |
 | Equivalence with the RTL | proved | proved (routed netlist, recheck run 2) | proved (patched RTL) | proved (patched RTL) | proved (routed netlist, grade run 4) | proved (patched RTL) |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | router and antennas clean; DRC, LVS not yet run |
-| Metal density, the kit's density deck | at most 60% a layer | 11.3% to 32.3% (density run 1) | same | same | passed in sign-off's DRC check | not yet run |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 19 of 20 | not yet run |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% | not yet run |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
+| Metal density, the kit's density deck | at most 60% a layer | 11.3% to 32.3% (density run 1) | same | same | passed in sign-off's DRC check | passed in sign-off's DRC check |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% | 99.69%, 98.26% |
 
 ## 2. Status
 
@@ -60,7 +60,7 @@ The two ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
 Release 1.1 (commit 7134115) signed off `tda`, `tda_eco1`, `tda_eco2` and
 `tda_100` under the release bars in release run 2. Release 1.2 is in work:
 revision B of `tda_100` gave `SIGNOFF PASS` at commit 1812f38 (grade run 4),
-and `tda_100_eco3` is in its whole sign-off; its column gives the ECO script's own figures until that run ends. `signoff/pending` is empty. Release 1.2's
+and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit 3a2920e. Its gate simulation check failed on two runs whose case files were regenerated while it ran, by a hand-off build of the same level; a run of that check alone afterwards was still running when this was written (`runs/eco_3.rst`). `signoff/pending` is empty. Release 1.2's
 clean-clone `make signoff` has not been run (section 4.3).
 
 Closed:
