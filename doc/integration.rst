@@ -444,3 +444,23 @@ Revision B draws 143.8 mW with the workload at 10 ns, and its own grid drops
 0.49% (8.90 mV), at the same SRAM as the other revisions. The chip's grid may
 therefore drop at most 1.50% (27.0 mV) on each rail up to the feed points
 for this grade.
+
+11. ECO 3, tda_100_eco3
+=======================
+
+``tda_100_eco3`` is revision B of the grade with ECO 3, which adds the
+ring register SATURATED and VERSION 0x0101 (interface specification,
+sections 5.2 and 5.4). It is a metal-only change: every cell of revision B,
+its pins, outline, grid and feed points stay, so revision B's abstract
+outline and the chip's grid serve it, and only mcon, met1 to met4 and via1
+to via3 differ in the GDS. Four spare flops joined three ungated clk leaves,
+and the clock arrivals are those of revision B within 2 ps. Its views come
+from its own layout (``make handoff REV=tda_100_eco3``, into
+``build/handoff/tda_100_eco3``). The delivered SDCs resolve the arrival at
+the slow corner as 2.931 ns late and 2.651 ns early (``clk``) and 1.080 and
+0.977 ns (``ring_clk``). The port slack check of its views passed at every
+mode and corner with the worst difference 5.2 ps, and the model check of
+each corner's view with 5.3, 4.9 and 2.4 ps at ss, tt and ff, on its layout
+(final.def 4be81969) with the parasitics of its whole sign-off run
+(``runs/eco_3.rst``). It draws 143.8 mW with the workload at 10 ns and drops
+0.49%, as revision B.

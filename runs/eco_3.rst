@@ -161,8 +161,7 @@ depends on the ECO's layout, whose stamp depends on the patched copy, and
 the copy was made again (its inputs' hash had changed with a commit of run
 records), which regenerates the case files. The layout itself was not
 redone (final DEF ``4be81969a534551d`` before and after). A run of the gate
-simulation check alone afterwards (``--only gatesim``) was still running when this record was
-written. The level
+simulation check alone afterwards (``--only gatesim -j 3``, 1,712 s) passed 24 of 24 items. The level
 is therefore not signed off by a whole run. A hand-off build must not run
 beside a sign-off of the same level, and ``make signoff`` builds the views
 after every sign-off, so it does not meet this.

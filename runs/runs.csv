@@ -51,3 +51,4 @@ grade_4,2026-12-24,1812f38,sign-off,0.317,0.000,0.084,0,0,500312,"revision B, 32
 eco3_2,2026-12-24,d673be2,ECO layout,0.316,0.000,0.084,0,0,,"metal-only ECO 3 in a scratch folder with the front flags on spare cluster 07: 7 spare buffers, 0 cells added, removed, resized or moved; worst slew of new and rewired nets 0.436 ns at ss (0.80 in run 1); equivalent, chain trace, scan shift, four-state, frozen and mask compare pass; sign-off slack and frozen PASS, electrical items all pass but the pending row, which is removed"
 eco_3,2026-12-24,75b9596,ECO layout,0.302,0.000,0.095,0,0,,"metal-only ECO 3 run 3, kept: 31 spares (20 gates, 4 flops, 7 buf_8), 0 cells added/removed/resized/moved, chains 1022x6/1021, no chain link in the lanes or bank ports; equivalent, chain trace, scan shift, four-state, mask compare PASS; final DEF 4be81969a534551d"
 eco_3_signoff,2026-12-24,3a2920e,sign-off,0.316,0.000,0.084,0,0,,"signoff run -j 6 --record on ECO 3's kept layout (final DEF 4be81969a534551d): 29 of 30 checks passed, FAIL gatesim on 2 runs whose case files a concurrent hand-off build regenerated; mutants 29/30, control 19/20; about 4,600 s"
+eco_3_gatesim,2026-12-24,a7e0d41,sign-off,,,,,,,"signoff run --only gatesim -j 3 on ECO 3's kept layout: 24 of 24 items passed in 1,712 s"

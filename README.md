@@ -60,7 +60,7 @@ The two ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
 Release 1.1 (commit 7134115) signed off `tda`, `tda_eco1`, `tda_eco2` and
 `tda_100` under the release bars in release run 2. Release 1.2 is in work:
 revision B of `tda_100` gave `SIGNOFF PASS` at commit 1812f38 (grade run 4),
-and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit 3a2920e. Its gate simulation check failed on two runs whose case files were regenerated while it ran, by a hand-off build of the same level; a run of that check alone afterwards was still running when this was written (`runs/eco_3.rst`). `signoff/pending` is empty. Release 1.2's
+and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit 3a2920e. Its gate simulation check failed on two runs whose case files were regenerated while it ran, by a hand-off build of the same level; a run of that check alone afterwards passed 24 of 24 items (`runs/eco_3.rst`), but the level has no whole run that passes. `signoff/pending` is empty. Release 1.2's
 clean-clone `make signoff` has not been run (section 4.3).
 
 Closed:
@@ -100,7 +100,8 @@ Closed:
   and on ten broken copies of the ECO RTL. The review findings R28 to R33
   are in the design review.
 - Hand-off views of the base, `tda_eco2`, `tda_100` (revision B, port slack
-  within 5.1 ps) and `tda_100_eco3` (`make handoff`, not committed). Each corner's timing model agrees with the routed block at that
+  within 5.1 ps) and `tda_100_eco3` (port slack within 5.2 ps, each corner's
+  model within 5.3 ps) (`make handoff`, not committed). Each corner's timing model agrees with the routed block at that
   corner within 6.0 ps (`runs/recheck_1.rst`), and the port slack of the
   delivered views alone is within 4.6 ps of sign-off's (integration notes,
   sections 8.2, 8.4 and 10).
@@ -151,6 +152,9 @@ Open and limits:
   reported 782 to 1,631 s for earlier commits.
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
   make and copy and patch the checkout again.
+- `tda_100_eco3` has no passing whole sign-off: its one whole run failed only
+  the gate simulation check, on case files that a concurrent hand-off build
+  regenerated, and that check passed alone afterwards.
 - No clean-clone `make signoff` of a commit after release 1.1 was run, so
   release 1.2 is not cut (section 4.3). Under the release bars nothing was
   reported open at any level in release run 2.
