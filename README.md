@@ -60,8 +60,12 @@ The two ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
 Release 1.1 (commit 7134115) signed off `tda`, `tda_eco1`, `tda_eco2` and
 `tda_100` under the release bars in release run 2. Release 1.2 is in work:
 revision B of `tda_100` gave `SIGNOFF PASS` at commit 1812f38 (grade run 4),
-and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit 3a2920e. Its gate simulation check failed on two runs whose case files were regenerated while it ran, by a hand-off build of the same level; a run of that check alone afterwards passed 24 of 24 items (`runs/eco_3.rst`), but the level has no whole run that passes. `signoff/pending` is empty. Release 1.2's
-clean-clone `make signoff` has not been run (section 4.3).
+and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit
+3a2920e. Its gate simulation check failed on two runs whose case files were
+regenerated while it ran, by a hand-off build of the same level; a run of that
+check alone afterwards passed 24 of 24 items (`runs/eco_3.rst`), but the level
+has no whole run that passes. `signoff/pending` is empty. Release 1.2's clean-
+clone `make signoff` has not been run (section 4.3).
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
