@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test equivalence-final power-sources signoff-quick signoff clean
+.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test equivalence-final power-sources signoff-quick signoff signoff-resume-test clean
 .DEFAULT_GOAL := test
 
 include tools/sim.mk
@@ -103,6 +103,7 @@ ci-rest:
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 	$(MAKE) grade-spares
 	$(MAKE) mask-compare-test
+	$(MAKE) signoff-resume-test
 
 # The routed netlist proved equal to the RTL. Sign-off's own RTL check leaves
 # some compare points of the lanes' multipliers to random cycles.
@@ -123,20 +124,38 @@ power-sources: flow-final
 # views of the base, the second revision, the grade and ECO 3. Every step runs, and
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
 # options to each sign-off run (--release applies the release bars).
+# With SIGNOFF_RESUME=1 a level that passed in an earlier run of this target
+# at the same commit, flags and sign-off version, with its report and inputs
+# unchanged (scripts/signoff_resume.py), is taken from that run; every other
+# level, check and hand-off runs. A whole release run is longer than one
+# working session on this machine, so it can go on from a fresh clone of the
+# same commit with the build folder kept.
 SIGNOFF_FLAGS  ?=
+SIGNOFF_RESUME ?=
 SIGNOFF_CHECKS  = checks saturation clear-end equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks \
-                  eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 mask-compare mask-compare-test
+                  eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 mask-compare mask-compare-test \
+                  signoff-resume-test
 
 signoff: flow-final power-sources
 	@mkdir -p build/signoff; failed=""; \
+	stamp=$$($(PYTHON) scripts/signoff_resume.py stamp $(SIGNOFF_FLAGS)) || failed="$$failed stamp"; \
+	echo "make signoff: stamp $$stamp"; \
 	for level in tda tda_eco1 tda_eco2 $(GRADE) tda_100_eco3; do \
+	  if [ -n "$(SIGNOFF_RESUME)" ] && $(PYTHON) scripts/signoff_resume.py check $$level "$$stamp"; then \
+	    continue; \
+	  fi; \
+	  rm -f build/signoff/$$level.mark; \
 	  case $$level in \
 	    tda_eco*)     $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
 	    $(GRADE))     $(MAKE) grade-layout || failed="$$failed grade-layout";; \
 	    tda_100_eco3) $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
 	  esac; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
-	  test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$level"; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then \
+	    $(PYTHON) scripts/signoff_resume.py mark $$level "$$stamp" || failed="$$failed mark-$$level"; \
+	  else \
+	    failed="$$failed $$level"; \
+	  fi; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
@@ -146,6 +165,10 @@ signoff: flow-final power-sources
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
+
+# The resume marks refuse a changed input, report, commit, flag or verdict
+signoff-resume-test:
+	bash scripts/test_signoff_resume.sh
 
 signoff-quick:
 	signoff run $(CONFIG) --only slack,electrical

@@ -194,6 +194,8 @@ make targets are the following.
 | `make handoff REV=base`, `REV=tda_eco2`, `REV=tda_100` or `REV=tda_100_eco3`, `make handoff-check` | Hand-off views in `build/handoff/REV/`, the timing model check and the port slack check of the delivered views |
 | `make model` | The Murphi models of the event link and the bank pipeline (outside CI) |
 | `make signoff` | From a clean checkout: the base, both ECOs, the grade's revision B, ECO 3, the sign-off of each level, the own checks and the hand-off views |
+| `make signoff SIGNOFF_RESUME=1` | The same, taking each level that passed in an earlier run of the target at the same commit, flags and sign-off version, with its report and inputs unchanged (`scripts/signoff_resume.py`); a whole release run is longer than one working session here |
+| `make signoff-resume-test` | The resume marks refuse a changed input, report, commit, flag or verdict |
 | `make ci` | What CI runs (`.ci/run`) |
 
 A whole sign-off needs about 30 GB of memory and must run alone on the
