@@ -52,3 +52,8 @@ eco3_2,2026-12-24,d673be2,ECO layout,0.316,0.000,0.084,0,0,,"metal-only ECO 3 in
 eco_3,2026-12-24,75b9596,ECO layout,0.302,0.000,0.095,0,0,,"metal-only ECO 3 run 3, kept: 31 spares (20 gates, 4 flops, 7 buf_8), 0 cells added/removed/resized/moved, chains 1022x6/1021, no chain link in the lanes or bank ports; equivalent, chain trace, scan shift, four-state, mask compare PASS; final DEF 4be81969a534551d"
 eco_3_signoff,2026-12-24,3a2920e,sign-off,0.316,0.000,0.084,0,0,,"signoff run -j 6 --record on ECO 3's kept layout (final DEF 4be81969a534551d): 29 of 30 checks passed, FAIL gatesim on 2 runs whose case files a concurrent hand-off build regenerated; mutants 29/30, control 19/20; about 4,600 s"
 eco_3_gatesim,2026-12-24,a7e0d41,sign-off,,,,,,,"signoff run --only gatesim -j 3 on ECO 3's kept layout: 24 of 24 items passed in 1,712 s"
+release_3a_tda,2026-12-24,f2ada75,sign-off,1.984,0.000,0.098,0,0,,"release run 3 part 1, clean clone, make signoff --release -j 6 SIGNOFF_RESUME=1: SIGNOFF PASS 29 checks (lock n/a), 4,050 s; final DEF ee4daa43cc1e406f; mutants 29/30, control 19/20"
+release_3a_tda_eco1,2026-12-24,f2ada75,sign-off,1.759,0.000,0.098,0,0,,"release run 3 part 1: SIGNOFF PASS 30 checks (lock n/a), 4,363 s; final DEF 4a11176683e2d699; mutants 29/30, control 19/20"
+release_3a_tda_eco2,2026-12-24,f2ada75,sign-off,0.705,0.000,0.098,0,0,,"release run 3 part 1: SIGNOFF PASS 31 checks, 4,759 s; final DEF 0084eefdda476568; mutants 29/30, control 19/20"
+r11_grade_rebuild,2026-12-24,7134115,layout,,,,,,,"release 1.1's grade rebuilt from a clean clone of its release commit by make grade-layout in 402 s: final DEF df72ad3d60775788, equal to release run 2"
+release_3a_grade,2026-12-25,f2ada75,layout,,,,,,,"release run 3 part 1: revision B of tda_100 synthesized and laid out from the clean clone in about six minutes, final DEF 2e182e62006f8fb5, equal to grade run 4; its sign-off was stopped unfinished at the end of the session"

@@ -22,7 +22,8 @@ design review are in `doc/`.
 
 The table below sets each target of the specification against the measured
 result. The base and ECO columns come from release run 2 on the clean clone
-of commit 7134115 (`runs/release_2.rst`), unless the row names another run.
+of commit 7134115 (`runs/release_2.rst`), unless the row names another run;
+part 1 of release run 3 gave the same figures at commit f2ada75.
 The `tda_100` column is revision B, from its whole sign-off in grade run 4
 at commit 1812f38 (`runs/grade_4.rst`), and the `tda_100_eco3` column from
 its whole sign-off at commit 3a2920e on the layout of commit 75b9596 (`runs/eco_3.rst`). The base and the
@@ -64,8 +65,13 @@ and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit
 3a2920e. Its gate simulation check failed on two runs whose case files were
 regenerated while it ran, by a hand-off build of the same level; a run of that
 check alone afterwards passed 24 of 24 items (`runs/eco_3.rst`), but the level
-has no whole run that passes. `signoff/pending` is empty. Release 1.2's clean-
-clone `make signoff` has not been run (section 4.3).
+has no whole run that passes. `signoff/pending` is empty. Release 1.2's
+`make signoff` on a clean clone of candidate commit f2ada75 runs in two parts,
+because the whole target is longer than one working session here (release
+run 3, `runs/release_3.rst`): part 1 gave `SIGNOFF PASS` under the release
+bars at `tda`, `tda_eco1` and `tda_eco2`, each final DEF equal to release
+1.1's; `tda_100`, `tda_100_eco3`, the own checks and the hand-offs are part
+2's (section 4.3).
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -159,9 +165,10 @@ Open and limits:
 - `tda_100_eco3` has no passing whole sign-off: its one whole run failed only
   the gate simulation check, on case files that a concurrent hand-off build
   regenerated, and that check passed alone afterwards.
-- No clean-clone `make signoff` of a commit after release 1.1 was run, so
-  release 1.2 is not cut (section 4.3). Under the release bars nothing was
-  reported open at any level in release run 2.
+- Release 1.2 is not cut: its `make signoff` (release run 3) has passed
+  three of five levels in part 1, and part 2 (`tda_100`, `tda_100_eco3`, the
+  own checks and the hand-offs) has not run. Under the release bars nothing
+  was reported open at any level of release runs 2 and 3 so far.
 
 ## 3. Use
 
@@ -198,8 +205,8 @@ make targets are the following.
 | `make signoff-resume-test` | The resume marks refuse a changed input, report, commit, flag or verdict |
 | `make ci` | What CI runs (`.ci/run`) |
 
-A whole sign-off needs about 30 GB of memory and must run alone on the
-machine. `build/` is a link to a folder outside the checkout in development,
+A whole sign-off at -j 6 needs about 40 GB of memory (39.7 GB at most in
+release run 3) and must run alone on the machine. `build/` is a link to a folder outside the checkout in development,
 and in a clean checkout it is an ordinary folder. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record for each run that decided something). Open
 items stand in `signoff/pending`, which holds the sign-off misses and, under
@@ -235,6 +242,17 @@ hand-off model check came to cover every corner, sign-off's DRC check gained
 the kit's density deck, and the routed netlists of the base and the grade
 were proved equal to their RTL (`runs/release_2.rst`, section 4). Release
 1.0's three revisions rebuild bit for bit from this checkout, and release
-1.1's grade layout (final DEF df72ad3d60775788) is built from its release
-commit. A clean-clone `make signoff` of the release commit, which now also
-builds revision B and ECO 3, was not run, so release 1.2 is not cut yet.
+1.1's grade layout rebuilt bit for bit from its release commit 7134115 (final
+DEF df72ad3d60775788, `runs/release_3.rst`, section 4).
+
+Release 1.2's `make signoff SIGNOFF_FLAGS="--release -j 6" SIGNOFF_RESUME=1`
+on a clean clone of candidate commit f2ada75 is release run 3. It runs in two
+parts, each on a fresh clone of the commit with the build folder kept, and
+part 2 takes a level from part 1 only with its report and inputs unchanged
+(`scripts/signoff_resume.py`). Part 1 gave `SIGNOFF PASS` at `tda`,
+`tda_eco1` and `tda_eco2` (setup +1.984, +1.759 and +0.705 ns, hold +0.098
+ns, final DEFs ee4daa43cc1e406f, 4a11176683e2d699 and 0084eefdda476568, as in
+release 1.1), and then laid out revision B of the grade from synthesis,
+equal bit for bit to grade run 4 (2e182e62006f8fb5); the grade's sign-off was
+stopped unfinished at the end of the working session. Part 2 has not run, so
+release 1.2 is not cut yet.
