@@ -21,15 +21,12 @@ design review are in `doc/`.
 ## 1. Targets and results
 
 The table below sets each target of the specification against the measured
-result. The base and ECO columns come from release run 2 on the clean clone
-of commit 7134115 (`runs/release_2.rst`), unless the row names another run;
-part 1 of release run 3 gave the same figures at commit f2ada75.
-The `tda_100` column is revision B, from its whole sign-off in grade run 4
-at commit 1812f38 (`runs/grade_4.rst`), and the `tda_100_eco3` column from
-its whole sign-off at commit 3a2920e on the layout of commit 75b9596 (`runs/eco_3.rst`). The base and the
-first two ECO revisions share the outline, the SRAM placement, the clock tree
-and the grid. `tda_100` keeps the outline, pins, macros and grid, with its own
-cells and clock tree, and `tda_100_eco3` keeps every cell of revision B.
+result. Every column comes from release run 3, the `make signoff` of release
+1.2 on clean clones of commit f2ada75 (`runs/release_3.rst`), unless the row
+names another run. The base and the first two ECO revisions share the outline,
+the SRAM placement, the clock tree and the grid. `tda_100` keeps the outline,
+pins, macros and grid, with its own cells and clock tree, and `tda_100_eco3`
+keeps every cell of revision B.
 
 | Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` (rev. B) | `tda_100_eco3` |
 |---|---|---|---|---|---|---|
@@ -48,30 +45,24 @@ cells and clock tree, and `tda_100_eco3` keeps every cell of revision B.
 | Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,357 with 512 spare and tie cells (32,228 synthesized) | 46,357 |
 | ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | | 0 added, 0 moved, 31 spares used |
 | SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) |
-| Equivalence with the RTL | proved | proved (routed netlist, recheck run 2) | proved (patched RTL) | proved (patched RTL) | proved (routed netlist, grade run 4) | proved (patched RTL) |
+| Equivalence with the RTL | proved | proved (routed netlist) | proved (patched RTL) | proved (patched RTL) | proved (routed netlist) | proved (patched RTL) |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
 | Metal density, the kit's density deck | at most 60% a layer | 11.3% to 32.3% (density run 1) | same | same | passed in sign-off's DRC check | passed in sign-off's DRC check |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 or 20 of 20 | 29 of 30, 19 or 20 of 20 | 29 of 30, 20 of 20 (19 of 20 in recheck run 1) | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 of 20 (20 of 20 in other runs) | 29 of 30, 19 of 20 (20 of 20 in other runs) | 29 of 30, 19 of 20 (20 of 20 in release run 2) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 with mutant 100 set aside by a rule, without proof |
 | Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% | 99.69%, 98.26% |
 
 ## 2. Status
 
-The RTL is frozen at commit 495a295 and the outline with it (commit 01f4531).
-The two ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
-Release 1.1 (commit 7134115) signed off `tda`, `tda_eco1`, `tda_eco2` and
-`tda_100` under the release bars in release run 2. Release 1.2 is in work:
-revision B of `tda_100` gave `SIGNOFF PASS` at commit 1812f38 (grade run 4),
-and `tda_100_eco3` passed 29 of the 30 checks of its whole sign-off at commit
-3a2920e. Its gate simulation check failed on two runs whose case files were
-regenerated while it ran, by a hand-off build of the same level; a run of that
-check alone afterwards passed 24 of 24 items (`runs/eco_3.rst`), but the level
-has no whole run that passes. `signoff/pending` is empty. Release 1.2's
-`make signoff` on a clean clone of candidate commit f2ada75 runs in two parts,
-because the whole target is longer than one working session here (release
-run 3, `runs/release_3.rst`): part 1 gave `SIGNOFF PASS` under the release
-bars at `tda`, `tda_eco1` and `tda_eco2`, each final DEF equal to release
-1.1's; `tda_100`, `tda_100_eco3`, the own checks and the hand-offs are part
-2's (section 4.3).
+Release 1.2 is commit f2ada75. Its `make signoff` under the release bars,
+on clean clones of that commit in two parts (release run 3,
+`runs/release_3.rst`), gave `SIGNOFF PASS` at `tda`, `tda_eco1`, `tda_eco2`,
+`tda_100` (revision B) and `tda_100_eco3`, passed every own check, the mask
+compare among them, and built the hand-off views of the base, `tda_eco2`,
+`tda_100` and `tda_100_eco3`. The figures above are that run's. The RTL is
+frozen at commit 495a295 and the outline with it (commit 01f4531); the two
+ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
+`signoff/pending` is empty. Later commits change only this README and the
+run records.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -109,12 +100,11 @@ Closed:
   small closes, resets, a disable and VERSION, and fails on the grade's RTL
   and on ten broken copies of the ECO RTL. The review findings R28 to R33
   are in the design review.
-- Hand-off views of the base, `tda_eco2`, `tda_100` (revision B, port slack
-  within 5.1 ps) and `tda_100_eco3` (port slack within 5.2 ps, each corner's
-  model within 5.3 ps) (`make handoff`, not committed). Each corner's timing model agrees with the routed block at that
-  corner within 6.0 ps (`runs/recheck_1.rst`), and the port slack of the
-  delivered views alone is within 4.6 ps of sign-off's (integration notes,
-  sections 8.2, 8.4 and 10).
+- Hand-off views of the base, `tda_eco2`, `tda_100` and `tda_100_eco3`
+  (`make handoff`, not committed). In release run 3 each corner's timing
+  model agreed with the routed block at that corner within 5.3 ps, and the
+  port slack of the delivered views alone was within 5.2 ps of sign-off's
+  (integration notes, sections 8.2, 8.4 and 10).
 - The first cycle after a view's bank clear ends (review R27): `make
   clear-end` shows that no event is taken there in the base, `tda_eco2` and
   `tda_100`, and fails on a queue that takes it. `test=late_segmenter`
@@ -127,20 +117,19 @@ Open and limits:
 - Density at block level is only the kit's density deck, in sign-off's DRC
   check since commit 320a1b9. It bounds each layer's metal over the whole
   block and has no minimum and no windows, which are for the chip's check
-  (integration notes, section 7). Whole sign-offs with it passed at every
-  level but `tda_eco1`, whose DRC check passed alone (`runs/density_1.rst`).
+  (integration notes, section 7, and `runs/density_1.rst`). The whole
+  sign-offs of release run 3 passed it at all five levels.
 - Mutant 12 (the descriptor clock gate's test enable held on) survives in
   every revision, because it changes only power and no port can tell it
   apart. Mutant 100, in the divider's digit selection, is equivalent by
   reasoning (specification, verification section), but sign-off proves it
-  only in runs that get enough CPU time, so control logic reads 19 or 20 of
-  20 at `tda`, `tda_eco1` and `tda_eco2` (`runs/mutants_1.rst`, and
-  `runs/release_2.rst`, section 4). At `tda_100` the sign-off of recheck run
-  2 set mutant 100 aside by a rule of its own, without proof, and drew
-  another, so the grade's 20 of 20 rests on that rule. Revision B's sign-off
-  left mutant 100 a survivor (19 of 20). The rule's stated
-  reason (a RAM's idle pins, unused reads, word order or scan mode) does not
-  fit a divider condition, and why it took the mutant there alone was not
+  only in runs that get enough CPU time (`runs/mutants_1.rst`). In release
+  run 3 it survived at `tda`, `tda_eco1`, `tda_eco2` and `tda_100` (19 of 20
+  in control logic). At `tda_100_eco3` sign-off set it aside by a rule of
+  its own, without proof, and drew another, so that level's 20 of 20 rests
+  on the rule, as the grade's did in recheck run 2. The rule's stated reason
+  (a RAM's idle pins, unused reads, word order or scan mode) does not fit a
+  divider condition, and why it takes the mutant at some runs alone was not
   found (`runs/recheck_2.rst`).
 - The first two ECOs add no register. ECO 3 ran the path for new flops for
   the first time, on spare flops; the path that creates new flops (ECO 1 and
@@ -150,8 +139,8 @@ Open and limits:
   the status logic are two clusters away, so a further change there would
   meet the same limit (specification, section 17.3).
 - The ECO bench's new run brings the bench to 12 runs, sign-off's limit, and
-  the twelve take about 51 s in Verilator, over the 40 s that the bench's
-  settings give per run set. Not covered by it: a descriptor counted at the
+  the twelve took 45 s in Verilator in release run 3 (about 51 s before),
+  over the 40 s that the bench's settings give per run set. Not covered by it: a descriptor counted at the
   snapshot's own edge, both flags set in one snapshot, and a small close with
   N between 1 and MIN_COUNT - 1.
 - The saturation run is not one of the sign-off's bench runs (33 s in
@@ -159,16 +148,9 @@ Open and limits:
 - CI (`.ci/run`, `make ci`) passed in 785 s on a clean clone of commit
   7809932 (`runs/recheck_2.rst`), within its aim of 20 minutes. Sign-off's
   bench, mutant and coverage checks are its longest path. The CI service
-  reported 782 to 1,631 s for earlier commits.
+  reported 782 to 1,631 s for earlier commits, and 799 s for commit d6bf4b5.
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
   make and copy and patch the checkout again.
-- `tda_100_eco3` has no passing whole sign-off: its one whole run failed only
-  the gate simulation check, on case files that a concurrent hand-off build
-  regenerated, and that check passed alone afterwards.
-- Release 1.2 is not cut: its `make signoff` (release run 3) has passed
-  three of five levels in part 1, and part 2 (`tda_100`, `tda_100_eco3`, the
-  own checks and the hand-offs) has not run. Under the release bars nothing
-  was reported open at any level of release runs 2 and 3 so far.
 
 ## 3. Use
 
@@ -205,8 +187,9 @@ make targets are the following.
 | `make signoff-resume-test` | The resume marks refuse a changed input, report, commit, flag or verdict |
 | `make ci` | What CI runs (`.ci/run`) |
 
-A whole sign-off at -j 6 needs about 40 GB of memory (39.7 GB at most in
-release run 3) and must run alone on the machine. `build/` is a link to a folder outside the checkout in development,
+A whole sign-off at -j 6 needs up to about 45 GB of memory (45.1 GB at
+most in release run 3, in ECO 3's sign-off) and must run alone on the
+machine. `build/` is a link to a folder outside the checkout in development,
 and in a clean checkout it is an ordinary folder. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record for each run that decided something). Open
 items stand in `signoff/pending`, which holds the sign-off misses and, under
@@ -214,45 +197,23 @@ keys without a colon, the project's own.
 
 ## 4. Releases
 
-### 4.1 Release 1.0
+Each release's record in `runs/` gives its run, verdicts, figures and times.
 
-Release 1.0 is commit 937d127. A `make signoff` with the release bars on a
-clean clone of commit b53132a rebuilt every level in 5,790 s. `tda` gave
-`SIGNOFF PASS` with every own check passing, and `tda_eco1` and `tda_eco2`
-failed only the record check, for two goal figures without a row. Commit
-937d127 adds those rows and changes nothing else, and both ECO levels then
-gave `SIGNOFF PASS` on the release layouts. The record is `runs/release_1.rst`.
-
-### 4.2 Release 1.1
-
-Release 1.1 is commit 7134115. It adds the grade `tda_100`, stand-alone SDCs
-in the hand-off views and the second ECO's late segmenter bench run to
-release 1.0's three revisions. One `make signoff SIGNOFF_FLAGS="--release -j 6"`
-on a clean clone of it, with an empty `HOME`, rebuilt all four levels in
-10,593 s and gave `SIGNOFF PASS` at each, with every own check and the three
-hand-offs passing (release run 2). The final DEF of `tda` was
-ee4daa43cc1e406f, as in release 1.0, and that of `tda_100` df72ad3d60775788,
-as in grade runs 2 and 3. The record is `runs/release_2.rst`.
-
-### 4.3 Work since release 1.1
-
-Release 1.2 adds revision B of the grade and ECO 3 on it. Before it, the
-project's own runs moved to the team's tools (`tools/README.rst`), the
-hand-off model check came to cover every corner, sign-off's DRC check gained
-the kit's density deck, and the routed netlists of the base and the grade
-were proved equal to their RTL (`runs/release_2.rst`, section 4). Release
-1.0's three revisions rebuild bit for bit from this checkout, and release
-1.1's grade layout rebuilt bit for bit from its release commit 7134115 (final
-DEF df72ad3d60775788, `runs/release_3.rst`, section 4).
-
-Release 1.2's `make signoff SIGNOFF_FLAGS="--release -j 6" SIGNOFF_RESUME=1`
-on a clean clone of candidate commit f2ada75 is release run 3. It runs in two
-parts, each on a fresh clone of the commit with the build folder kept, and
-part 2 takes a level from part 1 only with its report and inputs unchanged
-(`scripts/signoff_resume.py`). Part 1 gave `SIGNOFF PASS` at `tda`,
-`tda_eco1` and `tda_eco2` (setup +1.984, +1.759 and +0.705 ns, hold +0.098
-ns, final DEFs ee4daa43cc1e406f, 4a11176683e2d699 and 0084eefdda476568, as in
-release 1.1), and then laid out revision B of the grade from synthesis,
-equal bit for bit to grade run 4 (2e182e62006f8fb5); the grade's sign-off was
-stopped unfinished at the end of the working session. Part 2 has not run, so
-release 1.2 is not cut yet.
+- Release 1.0, commit 937d127: the base and both ECOs. A `make signoff` with
+  the release bars on a clean clone of commit b53132a rebuilt every level;
+  `tda` passed, and the ECO levels passed on the release layouts once commit
+  937d127 had added two record rows (`runs/release_1.rst`).
+- Release 1.1, commit 7134115: adds the grade `tda_100`, stand-alone SDCs in
+  the hand-off views and the second ECO's late segmenter run. One `make
+  signoff` under the release bars on a clean clone gave `SIGNOFF PASS` at
+  all four levels in 10,593 s, with every own check and three hand-offs
+  (`runs/release_2.rst`).
+- Release 1.2, commit f2ada75: adds revision B of the grade with 32 spare
+  clusters and its new clock tree, ECO 3 as a metal-only edit on it, the
+  mask compare, and the resume marks of `make signoff`. Its `make signoff`
+  under the release bars ran on clean clones in two parts, 15,792 and 11,334
+  s, because it is longer than one working session here, and gave `SIGNOFF
+  PASS` at all five levels, with every own check and four hand-offs; the
+  final DEFs of the first three levels equal release 1.1's
+  (`runs/release_3.rst`). Release 1.1's grade layout still rebuilds bit for
+  bit from its release commit.
