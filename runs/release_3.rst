@@ -165,6 +165,7 @@ tda_100        SIGNOFF PASS, 30 checks (2)    2e182e62006f8fb5   grade run 4
 tda_100_eco3   SIGNOFF PASS, 31 checks (2)    4be81969a534551d   ECO 3's kept run
 ============== ============================== ================== ======================
 
+Each sign-off's check lines, as printed, are in ``runs/release_3_signoff.txt``.
 In part 2 the lock comparison ran at both levels and passed (3 of 3 items
 at ``tda_100``, 2 of 2 at ``tda_100_eco3``).
 
