@@ -101,7 +101,7 @@ and scan inputs had 0.177 ns of hold at ff before the edit and 0.173 ns
 after.
 
 Against the scratch outputs, the netlist was proved equal to the patched
-RTL (eqcheck in the patched copy, EQUIVALENT, exit 0). The chain trace
+RTL (the equivalence tool in the patched copy, equivalent, exit 0). The chain trace
 found 7,237 flops on 8 chains as listed, the scan shift simulation passed
 on all 8 chains, the four-state reset simulation passed on the RTL and both
 netlists, SRAM placement and the grid's straps were unchanged, the stop

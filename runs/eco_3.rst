@@ -103,7 +103,7 @@ ss is 0.436 ns in both modes, within the 0.5 ns limit.
    Scan chains: 7237 flops on 8 chains, as listed
    SCAN SHIFT PASS: 8 chains, 7237 flops
    XCHECK PASS: rtl PASS, synth PASS, routed PASS, outputs known from cycle 4 after the release
-   eqcheck exit 0
+   (equivalence of the routed netlist with the patched RTL: exit 0)
    Mask compare: PASS in 147 s
 
 The routed netlist was proved equal to the patched RTL in the patched
