@@ -60,3 +60,4 @@ release_3a_grade,2026-12-25,f2ada75,layout,,,,,,,"release run 3 part 1: revision
 release_3b_tda_100,2026-12-25,f2ada75,sign-off,0.317,0.000,0.084,0,0,500312.3,"release run 3 part 2, fresh clone with part 1's build folder, make signoff --release -j 6 SIGNOFF_RESUME=1 (tda, tda_eco1, tda_eco2 taken by their marks): SIGNOFF PASS 30 checks, longest check 3,862 s; final DEF 2e182e62006f8fb5 (grade run 4); mutants 29/30, control 19/20 (survivor 100)"
 release_3b_tda_100_eco3,2026-12-25,f2ada75,sign-off,0.316,0.000,0.084,0,0,500312.3,"release run 3 part 2: metal-only edit rebuilt in 91 s, final DEF 4be81969a534551d (ECO 3's kept run); SIGNOFF PASS 31 checks, longest check 5,200 s; 0 cells added or moved; mutants 29/30, control 20/20 with mutant 100 set aside by sign-off's rule without proof; peak memory 45.1 GB"
 release_3b_checks,2026-12-25,f2ada75,own checks,,,,,,,"release run 3 part 2: every own check passed (mask compare PASS in 128 s, spare plan, metal-only stops, chain trace, scan and reset simulations, equivalence of five netlists, resume test 13/13) and the hand-offs of tda, tda_eco2, tda_100, tda_100_eco3 built; model check within 5.3 ps, port slack within 5.2 ps; make signoff: every level and check passed, exit 0, part 2 11,334 s"
+ci_6,2026-12-25,52825e0,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 745 s (aim 1,200)"

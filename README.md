@@ -145,8 +145,8 @@ Open and limits:
   N between 1 and MIN_COUNT - 1.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
-- CI (`.ci/run`, `make ci`) passed in 785 s on a clean clone of commit
-  7809932 (`runs/recheck_2.rst`), within its aim of 20 minutes. Sign-off's
+- CI (`.ci/run`, `make ci`) passed in 745 s on a clean clone of commit
+  52825e0 with an empty `HOME`, within its aim of 20 minutes. Sign-off's
   bench, mutant and coverage checks are its longest path. The CI service
   reported 782 to 1,631 s for earlier commits, and 799 s for commit d6bf4b5.
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
