@@ -122,6 +122,7 @@ expr {srand(1)}
 eco::read_functions $kit/sky130_fd_sc_hd__ss_100C_1v60.lib
 eco::read_netlist $::env(ECO_NETLIST)
 eco::index_database $block
+note "Registers compared through a virtual enable or tie: [eco::adapt_registers $block]"
 set changed [eco::changed_endpoints $block]
 lassign [eco::register_changes] added_registers removed_registers
 

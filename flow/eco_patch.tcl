@@ -16,6 +16,8 @@ namespace eval eco {
   variable assignment {}
   variable proof_leaves 14
   variable clock_pins {CLK CLK_N clk0 clk1}
+  variable tie_span 50
+  variable virtual_pins
 }
 
 # -----------------------------------------------------------------------------
@@ -437,12 +439,67 @@ proc eco::match {net near} {
 # Endpoints
 # -----------------------------------------------------------------------------
 
+# Registers that synthesis now maps to a cell of other pins than the
+# database's. An enable flop over a plain one is compared through a virtual
+# mux of its own output, so that the database's enable logic stands. A reset
+# or set pin that the new cell lacks is compared with a virtual tie, one for
+# each square of tie_span um, which becomes a tie cell if the pin must change.
+proc eco::adapt_registers {block} {
+  variable new
+  variable registers
+  variable virtual_pins
+  variable tie_span
+  array unset virtual_pins
+  set span [expr {$tie_span * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+  set adapted 0
+  foreach inst $new(insts) {
+    set master $new(master,$inst)
+    if {[kind $master] ne "sequential" || ![info exists registers([stem $inst])]} {
+      continue
+    }
+    set db_inst $registers([stem $inst])
+    set pins [dict create {*}$new(pins,$inst)]
+    set changed 0
+    if {[dict exists $pins DE] && [$db_inst findITerm DE] eq "NULL"} {
+      set next "$inst/eco_next"
+      set mux "$inst/eco_enable"
+      set new(master,$mux) sky130_fd_sc_hd__mux2_1
+      set new(pins,$mux) [list A0 [dict get $pins Q] A1 [dict get $pins D] S [dict get $pins DE] X $next]
+      set new(driver,$next) [list $mux X]
+      dict set pins D $next
+      dict unset pins DE
+      set changed 1
+    }
+    foreach {pin inactive} {RESET_B HI SET_B HI} {
+      set iterm [$db_inst findITerm $pin]
+      if {[dict exists $pins $pin] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [location $db_inst] x y
+      set square "[expr {$x / $span}]_[expr {$y / $span}]"
+      set tie "eco_tie_$square"
+      set net "eco_tie_${square}_$inactive"
+      set new(master,$tie) sky130_fd_sc_hd__conb_1
+      set new(pins,$tie) [list $inactive $net]
+      set new(driver,$net) [list $tie $inactive]
+      lappend virtual_pins($inst) $pin $net
+      set changed 1
+    }
+    if {$changed} {
+      set new(pins,$inst) $pins
+      incr adapted
+    }
+  }
+  return $adapted
+}
+
 # Data inputs of registers, clock gates and macros, and output ports, whose
 # value differs between the netlist and the database
 proc eco::changed_endpoints {block} {
   variable new
   variable registers
   variable clock_pins
+  variable virtual_pins
   set changed {}
   foreach inst $new(insts) {
     set master $new(master,$inst)
@@ -454,8 +511,9 @@ proc eco::changed_endpoints {block} {
       continue
     }
     set db_inst $registers($key)
-    foreach {pin net} $new(pins,$inst) {
-      if {[is_output $master $pin] || $pin in $clock_pins} {
+    set extra [expr {[info exists virtual_pins($inst)] ? $virtual_pins($inst) : {}}]
+    foreach {pin net} [concat $new(pins,$inst) $extra] {
+      if {$pin ni $extra && ([is_output $master $pin] || $pin in $clock_pins)} {
         continue
       }
       set iterm [$db_inst findITerm $pin]
