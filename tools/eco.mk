@@ -5,7 +5,7 @@
 include $(FLOW_ROOT)/flow/eco_config.mk
 
 ECO_LAYOUT_BUILD     := $(FLOW_ROOT)/build/eco
-ECO_LAYOUT_REVISIONS := tda_eco1 tda_eco2
+ECO_LAYOUT_REVISIONS := tda_eco1 tda_eco2 tda_rdc tda_eco1_rdc tda_eco2_rdc
 ECO_LAYOUT_THREADS   ?= 4
 
 # Each revision starts from the routed database of the one before it
@@ -16,10 +16,24 @@ ECO_START_ODB_tda_eco2    = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/final.odb
 ECO_START_DEF_tda_eco2    = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/final.def
 ECO_START_CHAINS_tda_eco2 = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/scan_chains.txt
 
+# The mend of the reset-domain crossings edits each delivered revision last
+ECO_START_ODB_tda_rdc         = $(FLOW_RESULTS)/5_route.odb
+ECO_START_DEF_tda_rdc         = $(FLOW_OUT)/final.def
+ECO_START_CHAINS_tda_rdc      = $(FLOW_OUT)/scan_chains.txt
+ECO_START_ODB_tda_eco1_rdc    = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/final.odb
+ECO_START_DEF_tda_eco1_rdc    = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/final.def
+ECO_START_CHAINS_tda_eco1_rdc = $(ECO_LAYOUT_BUILD)/tda_eco1/flow/scan_chains.txt
+ECO_START_ODB_tda_eco2_rdc    = $(ECO_LAYOUT_BUILD)/tda_eco2/flow/final.odb
+ECO_START_DEF_tda_eco2_rdc    = $(ECO_LAYOUT_BUILD)/tda_eco2/flow/final.def
+ECO_START_CHAINS_tda_eco2_rdc = $(ECO_LAYOUT_BUILD)/tda_eco2/flow/scan_chains.txt
+
 # Sign-off's parasitics of each start, used only for the timing before the
 # edit and only when they belong to the start's DEF
 ECO_SPEF_tda_eco1 ?= $(FLOW_ROOT)/build/signoff/tda/parasitics
 ECO_SPEF_tda_eco2 ?= $(FLOW_ROOT)/build/signoff/tda_eco1/parasitics
+ECO_SPEF_tda_rdc      ?= $(FLOW_ROOT)/build/signoff/tda/parasitics
+ECO_SPEF_tda_eco1_rdc ?= $(FLOW_ROOT)/build/signoff/tda_eco1/parasitics
+ECO_SPEF_tda_eco2_rdc ?= $(FLOW_ROOT)/build/signoff/tda_eco2/parasitics
 
 # Settings of the flow that the ECO runs keep: routing layers, tie cell,
 # antenna diode, and the platform's filler cells
