@@ -17,6 +17,7 @@ namespace eval eco {
   variable proof_leaves 14
   variable clock_pins {CLK CLK_N clk0 clk1}
   variable tie_span 50
+  variable apart_cost 300
   variable virtual_pins
 }
 
@@ -893,7 +894,7 @@ proc eco::join_clock_and_chain {block flop inst} {
       continue
     }
     set other $registers($key)
-    if {[$other findITerm SCD] eq "NULL" || [$other findITerm CLK] eq "NULL"} {
+    if {[$other findITerm SCD] eq "NULL" || [$other findITerm CLK] eq "NULL" || [[$other findITerm CLK] getNet] eq "NULL"} {
       continue
     }
     lassign [location $other] u v
@@ -924,7 +925,9 @@ proc eco::join_clock_and_chain {block flop inst} {
   set shortest [lindex [lsort -integer [lmap chain $candidates {llength $chains($chain)}]] 0]
 
   # Chains keep the flops of one clock gate together, so a link between two
-  # flops of the new flop's own gated clock comes first
+  # flops of the new flop's own clock costs apart_cost um less than another
+  variable apart_cost
+  set penalty [expr {$apart_cost * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
   set same_clock [dict create]
   foreach load $new(loads,$clock_net) {
     dict set same_clock [stem [lindex $load 0]] 1
@@ -944,8 +947,9 @@ proc eco::join_clock_and_chain {block flop inst} {
       lassign [location $from] x0 y0
       lassign [location $to] x1 y1
       set detour [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y) - abs($x1 - $x0) - abs($y1 - $y0)}]
-      if {$choice eq "" || $apart < [lindex $choice 4] || $apart == [lindex $choice 4] && $detour < [lindex $choice 2]} {
-        set choice [list $chain $position $detour $from $apart]
+      set cost [expr {$detour + $apart * $penalty}]
+      if {$choice eq "" || $cost < [lindex $choice 4]} {
+        set choice [list $chain $position $detour $from $cost]
       }
     }
   }
