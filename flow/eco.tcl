@@ -409,6 +409,25 @@ note "Parasitics after: extracted in this run"
 timing_table after
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_after.rpt
 
+# A new flop loads a clock leaf and a reset net, so hold and removal in both
+# modes must still be met before the revision is written
+set hold_misses {}
+foreach mode {func shift} {
+  read_sdc $root/constraints/tda_$mode.sdc
+  foreach corner [dict keys $corners] {
+    set value [slack $corner min]
+    if {$value ne "-" && $value < 0} {
+      lappend hold_misses "$mode $corner $value ns"
+      report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 > $reports/hold_${mode}_$corner.rpt
+    }
+  }
+}
+if {$hold_misses ne ""} {
+  note "FAIL: hold after the edit: [join $hold_misses {, }]"
+  close $summary
+  exit 1
+}
+
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------

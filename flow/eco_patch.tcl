@@ -18,6 +18,7 @@ namespace eval eco {
   variable clock_pins {CLK CLK_N clk0 clk1}
   variable tie_span 50
   variable apart_cost 300
+  variable leaf_sinks 8
   variable virtual_pins
 }
 
@@ -886,8 +887,13 @@ proc eco::join_clock_and_chain {block flop inst} {
   variable chains
   set clock_net [dict get $new(pins,$inst) CLK]
   lassign [location $flop] x y
+
+  # A leaf of few sinks has a weak or distant driver, whose delay the new
+  # sink moves for every register on it, so the nearest register on a leaf
+  # of at least leaf_sinks sinks is the sibling where there is one
+  variable leaf_sinks
   set sibling NULL
-  set best 0
+  set best {}
   foreach load $new(loads,$clock_net) {
     set key [stem [lindex $load 0]]
     if {![info exists registers($key)] || $registers($key) eq $flop} {
@@ -897,11 +903,13 @@ proc eco::join_clock_and_chain {block flop inst} {
     if {[$other findITerm SCD] eq "NULL" || [$other findITerm CLK] eq "NULL" || [[$other findITerm CLK] getNet] eq "NULL"} {
       continue
     }
+    set small [expr {[llength [[[$other findITerm CLK] getNet] getITerms]] < $leaf_sinks + 1}]
     lassign [location $other] u v
-    set distance [expr {abs($u - $x) + abs($v - $y)}]
-    if {$sibling eq "NULL" || $distance < $best} {
+    set cost [list $small [expr {abs($u - $x) + abs($v - $y)}]]
+    if {$sibling eq "NULL" || [lindex $cost 0] < [lindex $best 0]
+        || [lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1]} {
       set sibling $other
-      set best $distance
+      set best $cost
     }
   }
   if {$sibling eq "NULL"} {
