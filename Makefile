@@ -8,7 +8,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/tda.toml
 THREADS ?= 8
 
-.PHONY: all test saturation clear-end lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test equivalence-final power-sources signoff-quick signoff signoff-resume-test clean
+.PHONY: all test saturation clear-end reset-crossing lint cases model ci ci-rest place early check-floorplan check-placed check-placed-test equivalence-final power-sources signoff-quick signoff signoff-resume-test clean
 .DEFAULT_GOAL := test
 
 include tools/sim.mk
@@ -41,6 +41,13 @@ lint:
 clear-end: eco-src
 	$(PYTHON) scripts/clear_end.py
 	bash scripts/test_clear_end.sh
+
+# Resets of one domain alone against the control and snapshot crossings.
+# Each case must fail its checks on every revision without the mend and pass
+# on every revision with it (interface specification, sections 5.2 and 6).
+reset-crossing: eco-src
+	$(PYTHON) scripts/reset_crossing.py
+	bash scripts/test_reset_crossing.sh
 
 # Test inputs and expected values from the reference model
 cases:
@@ -79,6 +86,7 @@ CI_OUT := build/ci
 
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) eco-src-tda_rdc
 	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bench \
 	  > $(CI_OUT)/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) ci-rest; rest=$$?; \
@@ -100,6 +108,7 @@ ci-rest:
 	$(MAKE) test
 	$(MAKE) eco-test
 	$(MAKE) clear-end
+	$(MAKE) reset-crossing
 	$(MAKE) grade-early GRADE_EARLY_OUT=$(abspath $(CI_OUT))/grade_early
 	$(MAKE) grade-spares
 	$(MAKE) mask-compare-test
@@ -116,10 +125,10 @@ power-sources: flow-final
 	cmp build/tda/power_sources.toml signoff/tda_power.toml || \
 	  { echo "the feed points moved: copy build/tda/power_sources.toml to signoff/tda_power.toml"; exit 1; }
 
-# From a clean checkout: the base to GDS and its sign-off, then each ECO as
-# an edit of the routed database before it, which reads that level's
-# sign-off parasitics, and its own sign-off, then the speed grade's revision
-# B from its own synthesis and the metal-only ECO 3 on it, one level at a
+# From a clean checkout: the base to GDS, each ECO as an edit of the routed
+# database before it, the speed grade's revision B from its own synthesis
+# and the metal-only ECO 3 on it. Each level is the mend of the reset-domain
+# crossings on one of these layouts, made and signed off one level at a
 # time. Then every own check, the mask compare among them, and the hand-off
 # views of the base, the second revision, the grade and ECO 3. Every step runs, and
 # the target fails at the end if one of them failed. SIGNOFF_FLAGS adds
@@ -132,7 +141,7 @@ power-sources: flow-final
 # same commit with the build folder kept.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RESUME ?=
-SIGNOFF_CHECKS  = checks saturation clear-end equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks \
+SIGNOFF_CHECKS  = checks saturation clear-end reset-crossing equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks \
                   eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 mask-compare mask-compare-test \
                   signoff-resume-test
 
@@ -146,10 +155,10 @@ signoff: flow-final power-sources
 	  fi; \
 	  rm -f build/signoff/$$level.mark; \
 	  case $$level in \
-	    tda_eco*)     $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
 	    $(GRADE))     $(MAKE) grade-layout || failed="$$failed grade-layout";; \
 	    tda_100_eco3) $(MAKE) eco-layout-$$level || failed="$$failed eco-layout-$$level";; \
 	  esac; \
+	  $(MAKE) eco-layout-$${level}_rdc || failed="$$failed eco-layout-$${level}_rdc"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$$level.log; \
 	  if [ $${PIPESTATUS[0]} -eq 0 ]; then \
 	    $(PYTHON) scripts/signoff_resume.py mark $$level "$$stamp" || failed="$$failed mark-$$level"; \
