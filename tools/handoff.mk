@@ -13,18 +13,17 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # grade is a layout of its own in its patched copy, whose constraints carry
 # its period, and its metal-only ECO takes the constraints of its own copy.
 
+# Each delivered revision is the mend of the reset-domain crossings on the
+# layout of that revision.
 REV ?= base
 ifeq ($(REV),base)
-HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/tda/flow
+HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/tda_rdc/flow
 HANDOFF_LEVEL       ?= tda
-else ifeq ($(REV),tda_100)
-HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/tda_100/src/build/tda/flow
-HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/build/eco/tda_100/src/constraints
-else ifeq ($(REV),tda_100_eco3)
-HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)/flow
-HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/build/eco/$(REV)/src/constraints
+else ifneq ($(filter tda_100 tda_100_eco3,$(REV)),)
+HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)_rdc/flow
+HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/build/eco/$(REV)_rdc/src/constraints
 else
-HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)/flow
+HANDOFF_FROM        ?= $(HANDOFF_ROOT)/build/eco/$(REV)_rdc/flow
 endif
 HANDOFF_LEVEL       ?= $(REV)
 HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/constraints
