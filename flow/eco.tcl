@@ -239,8 +239,15 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+# Placement estimates read routed slew low on long new branches, so a
+# revision may ask for margin (percent) on slew and capacitance
+set margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] && $::env(ECO_REPAIR_MARGIN) ne "" ? $::env(ECO_REPAIR_MARGIN) : 0}]
 estimate_parasitics -placement
-repair_design
+if {$margin > 0} {
+  repair_design -slew_margin $margin -cap_margin $margin
+} else {
+  repair_design
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }

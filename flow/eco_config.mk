@@ -14,3 +14,10 @@ ECO_PREFIX_tda_eco2 = eco2
 ECO_PREFIX_tda_rdc      = rdc
 ECO_PREFIX_tda_eco1_rdc = rdc
 ECO_PREFIX_tda_eco2_rdc = rdc
+
+# Margin of the mend's repair on slew and capacitance, in percent: its new
+# flops load scan enable and clock branches that reach hundreds of um, which
+# placement estimates read low
+ECO_REPAIR_MARGIN_tda_rdc      = 30
+ECO_REPAIR_MARGIN_tda_eco1_rdc = 30
+ECO_REPAIR_MARGIN_tda_eco2_rdc = 30
