@@ -64,6 +64,7 @@ $$(ECO_FLOW_$(1))/final.def: $$(ECO_FLOW_$(1))/hash/eco.hash
 	FLOW_ROOT=$$(FLOW_ROOT) FLOW_HOME=$$(FLOW_HOME) FLOW_PARASITICS=$$(FLOW_PARASITICS) $$(ECO_FLOW_SETTINGS) \
 	ECO_START=$$(ECO_START_ODB_$(1)) ECO_START_DEF=$$(ECO_START_DEF_$(1)) ECO_CHAINS=$$(ECO_START_CHAINS_$(1)) \
 	ECO_NETLIST=$$(ECO_NETLIST_$(1)) ECO_SPEF_DIR=$$(ECO_SPEF_$(1)) ECO_OUT=$$(ECO_FLOW_$(1)) ECO_PREFIX=$$(ECO_PREFIX_$(1)) \
+	ECO_REPAIR_MARGIN=$$(ECO_REPAIR_MARGIN_$(1)) \
 	  $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco.tcl \
 	  > $$(ECO_FLOW_$(1))/reports/eco.log 2>&1 || { tail -20 $$(ECO_FLOW_$(1))/reports/eco.log; exit 1; }; \
 	echo "eco $$$$(( $$$$(date +%s) - start ))" >> $$(ECO_FLOW_$(1))/reports/times.txt
