@@ -142,7 +142,8 @@ power-sources: flow-final
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RESUME ?=
 SIGNOFF_CHECKS  = checks saturation clear-end reset-crossing equivalence-final flow-check check-placed eco-test eco-checks eco-equivalence grade-checks \
-                  eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 mask-compare mask-compare-test \
+                  eco-checks-tda_100_eco3 eco-equivalence-tda_100_eco3 eco-checks-tda_100_rdc eco-equivalence-tda_100_rdc \
+                  eco-checks-tda_100_eco3_rdc eco-equivalence-tda_100_eco3_rdc mask-compare mask-compare-levels mask-compare-test \
                   signoff-resume-test
 
 signoff: flow-final power-sources
@@ -174,6 +175,15 @@ signoff: flow-final power-sources
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
+
+# Revision B against the two delivered grade levels, whose mend is metal-only
+# as ECO 3 is
+.PHONY: mask-compare-levels
+mask-compare-levels:
+	for level in tda_100_rdc tda_100_eco3_rdc; do \
+	  $(MAKE) mask-compare CHECKS_OUT=$(ROOT)/build/checks/mask_$$level \
+	    MASK_ECO_GDS=$(ROOT)/build/eco/$$level/flow/final.gds MASK_ECO_DEF=$(ROOT)/build/eco/$$level/flow/final.def || exit 1; \
+	done
 
 # The resume marks refuse a changed input, report, commit, flag or verdict
 signoff-resume-test:

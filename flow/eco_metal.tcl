@@ -52,8 +52,7 @@ proc microns {value} {
 note "ECO $prefix on $::env(ECO_START)"
 note "Change table $::env(ECO_TABLE)"
 note "Metal-only: spare cells are rewired, and no cell is added, removed, resized or moved"
-note "This is the first run of the project's path for new flops on a metal-only change (spare flops"
-note "joined to a clock leaf, the core reset and a scan chain)."
+note "New flops are spare flops joined to a clock leaf, a reset net and a scan chain of their registers' domain."
 
 set start_cells [eco::cell_snapshot $block]
 set start_fills [llength [$block getFills]]
@@ -80,19 +79,30 @@ foreach name [lsort [array names eco::nets]] {
   note [format "  %-18s %s" $name [lmap net $eco::nets($name) {$net getName}]]
 }
 
-# New flops take the nearest leaf of the clock port whose path has no gate,
-# so only spare flops within the branch limit of such a leaf are offered
-set clock_port $::env(ECO_CLOCK_PORT)
-set branch_limit [expr {$::env(ECO_CLOCK_BRANCH) * $dbu}]
-set free_leaves [eco::free_clock_leaves $block $clock_port]
-set near_leaf {}
-foreach flop [dict get $eco::free sdfrtp_1] {
-  if {[lindex [eco::nearest_leaf $free_leaves $flop] 0] <= $branch_limit} {
-    lappend near_leaf $flop
+# New flops take the nearest leaf of their registers' clock port whose path
+# has no gate, so only spare flops within the branch limit of such a leaf
+# are offered
+set clock_ports {}
+foreach item $eco::items {
+  if {[dict get $item kind] eq "flop" && [dict get $item port] ni $clock_ports} {
+    lappend clock_ports [dict get $item port]
   }
 }
-note "Leaves of $clock_port without a clock gate on their path: [llength $free_leaves]"
-note "Spare flops within $::env(ECO_CLOCK_BRANCH) um of one: [llength $near_leaf] of [llength [dict get $eco::free sdfrtp_1]]"
+set free_leaves [dict create]
+set near_leaf [dict create]
+foreach clock_port $clock_ports {
+  dict set free_leaves $clock_port [eco::free_clock_leaves $block $clock_port]
+  set branch_limit [expr {[eco::branch_limit $clock_port] * $dbu}]
+  set near {}
+  foreach flop [dict get $eco::free sdfrtp_1] {
+    if {[lindex [eco::nearest_leaf [dict get $free_leaves $clock_port] $flop] 0] <= $branch_limit} {
+      lappend near $flop
+    }
+  }
+  dict set near_leaf $clock_port $near
+  note "Leaves of $clock_port without a clock gate on their path: [llength [dict get $free_leaves $clock_port]]"
+  note "Spare flops within [eco::branch_limit $clock_port] um of one: [llength $near] of [llength [dict get $eco::free sdfrtp_1]]"
+}
 
 eco::bind_spares $near_leaf
 
@@ -102,9 +112,10 @@ foreach item $eco::items {
     continue
   }
   set flop $eco::spare_of([dict get $item name])
-  lassign [eco::nearest_leaf $free_leaves $flop] branch leaf
-  if {$branch > $branch_limit} {
-    utl::error FLW 999 "[$flop getName] lies [microns $branch] um from the nearest free $clock_port leaf, over $::env(ECO_CLOCK_BRANCH) um"
+  set clock_port [dict get $item port]
+  lassign [eco::nearest_leaf [dict get $free_leaves $clock_port] $flop] branch leaf
+  if {$branch > [eco::branch_limit $clock_port] * $dbu} {
+    utl::error FLW 999 "[$flop getName] lies [microns $branch] um from the nearest free $clock_port leaf, over [eco::branch_limit $clock_port] um"
   }
   dict set flop_leaf [dict get $item name] [list $leaf $branch]
 }
@@ -128,11 +139,11 @@ proc read_mode {mode} {
   read_sdc $::env(ECO_SDC_DIR)/tda_$mode.sdc
 }
 
-proc slack {corner delay {pins {}}} {
+proc slack {corner delay {pins {}} {option -to}} {
   if {$pins eq ""} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
   } else {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -path_delay $delay -corner $corner $option $pins -group_path_count 1 -sort_by_slack]
   }
   set path [lindex $paths 0]
   if {$path eq ""} {
@@ -256,15 +267,34 @@ proc nearest_reset {source near} {
   lrange $best 1 2
 }
 
-set clk_chains [lrange [lsort -integer [array names eco::chains]] 0 end-1]
-note "Chain lengths before: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
-set new_flops {}
-foreach item $eco::items {
-  if {[dict get $item kind] eq "flop"} {
-    lappend new_flops $eco::spare_of([dict get $item name])
-  }
+# A chain serves the clock port of its first flop, and a new flop joins only
+# the chains of its own port
+set port_chains [dict create]
+foreach chain [lsort -integer [array names eco::chains]] {
+  set first [$block findInst [eco::db_name [lindex $eco::chains($chain) 0]]]
+  lassign [eco::clock_path [[$first findITerm CLK] getNet]] cells gating root
+  dict lappend port_chains $root $chain
 }
-set chain_of [eco::assign_chains $block $new_flops $clk_chains]
+note "Chain lengths before: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
+foreach entry [eco::move_heads $block] {
+  lassign $entry register from chain hop
+  note [format "Head of chain %d moved to the head of chain %d: %s, %.1f um from the old head" $from $chain $register [microns $hop]]
+}
+set new_flops {}
+set chain_of [dict create]
+foreach clock_port $clock_ports {
+  if {![dict exists $port_chains $clock_port]} {
+    utl::error FLW 968 "No scan chain is clocked from $clock_port"
+  }
+  set port_flops {}
+  foreach item $eco::items {
+    if {[dict get $item kind] eq "flop" && [dict get $item port] eq $clock_port} {
+      lappend port_flops $eco::spare_of([dict get $item name])
+    }
+  }
+  lappend new_flops {*}$port_flops
+  set chain_of [dict merge $chain_of [eco::assign_chains $block $port_flops [dict get $port_chains $clock_port]]]
+}
 
 set successors {}
 set scan_inputs {}
@@ -274,6 +304,7 @@ foreach item $eco::items {
   }
   set name [dict get $item name]
   set flop $eco::spare_of($name)
+  set clock_port [dict get $item port]
   set near [eco::location $flop]
   lassign [dict get $flop_leaf $name] leaf branch
   eco::rewire [$flop findITerm CLK] $leaf
@@ -293,10 +324,40 @@ foreach item $eco::items {
   note "  enable  [$enable getName], as [$enable_from getName]"
   note "  chain   $chain at position $position after $from, hops of [format %.1f $hops] um in all"
 }
-set lengths [lmap chain $clk_chains {llength $eco::chains($chain)}]
 note "Chain lengths after: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "chains $clk_chains differ by more than one flop: $lengths"
+dict for {clock_port chains} $port_chains {
+  set lengths [lmap chain $chains {llength $eco::chains($chain)}]
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "chains $chains differ by more than one flop: $lengths"
+  }
+}
+foreach fault [eco::chain_end_faults] {
+  fail $fault
+}
+
+# Loads that the table moves onto new nets, such as the readers of a
+# register that a new stage now follows
+set moved [eco::move_loads]
+foreach entry $moved {
+  lassign $entry source target iterm
+  note "Moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $source to $target"
+}
+
+# Pins held high, spread over the tie cells of the nearest clusters
+if {$eco::held ne ""} {
+  set tie_of [eco::tie_high $block $prefix [expr {$::env(ECO_TIE_REACH) * $dbu}] $::env(ECO_TIE_FANOUT)]
+  set tie_pins [dict create]
+  dict for {iterm tie} $tie_of {
+    dict lappend tie_pins [$tie getName] $iterm
+  }
+  note "Pins held high: [dict size $tie_of], on the HI outputs of [dict size $tie_pins] spare ties"
+  foreach tie [lsort [dict keys $tie_pins]] {
+    set far 0
+    foreach iterm [dict get $tie_pins $tie] {
+      set far [expr {max($far, [eco::distance [eco::iterm_location $iterm] [eco::location [$block findInst $tie]]])}]
+    }
+    note [format "  %-14s %4d pins, farthest %.0f um" $tie [llength [dict get $tie_pins $tie]] [microns $far]]
+  }
 }
 
 # Loads that a new or newly loaded net reaches beyond the limit are driven
@@ -446,6 +507,19 @@ proc sta_pin {iterm} {
   get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Moved loads are mostly gate inputs, so their paths are timed through them
+proc moved_misses {limit} {
+  set misses {}
+  foreach entry $::moved {
+    set iterm [lindex $entry 2]
+    set value [slack ff_n40C_1v95 min [sta_pin $iterm] -through]
+    if {$value ne "-" && $value < $limit} {
+      lappend misses [list $iterm $value]
+    }
+  }
+  return $misses
+}
+
 set delays 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
@@ -457,6 +531,13 @@ for {set round 0} {$round < 4} {incr round} {
       if {$value ne "-" && $value < $hold_margin && $iterm ni $misses} {
         lappend misses $iterm
         note "Hold $mode round $round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $value ns"
+      }
+    }
+    foreach miss [moved_misses $hold_margin] {
+      lassign $miss iterm value
+      if {$iterm ni $misses} {
+        lappend misses $iterm
+        note "Hold $mode round $round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $value ns, through"
       }
     }
   }
@@ -570,6 +651,10 @@ foreach mode {shift func} {
     if {$value ne "-" && $value < 0} {
       fail "hold in $mode mode at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $value ns at ff"
     }
+  }
+  foreach miss [moved_misses 0] {
+    lassign $miss iterm value
+    fail "hold in $mode mode through [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $value ns at ff"
   }
 }
 

@@ -3,10 +3,15 @@
 # -----------------------------------------------------------------------------
 
 # Prefix of the nets that each revision adds, and its table of spare cells
-ECO_PREFIX_tda_100_eco3 = eco3
-ECO_TABLE_tda_100_eco3  = $(FLOW_ROOT)/flow/eco3_table.tcl
+ECO_PREFIX_tda_100_eco3     = eco3
+ECO_TABLE_tda_100_eco3      = $(FLOW_ROOT)/flow/eco3_table.tcl
+ECO_PREFIX_tda_100_rdc      = rdc
+ECO_TABLE_tda_100_rdc       = $(FLOW_ROOT)/flow/rdc_table.tcl
+ECO_PREFIX_tda_100_eco3_rdc = rdc
+ECO_TABLE_tda_100_eco3_rdc  = $(FLOW_ROOT)/flow/rdc_eco3_table.tcl
 
-# New flops join a leaf of this port, with a branch of at most this many um
+# New flops join a leaf of their registers' clock port, with a branch of at
+# most this many um. The stop test joins its flop to a leaf of ECO_CLOCK_PORT.
 export ECO_CLOCK_PORT   = clk
 export ECO_CLOCK_BRANCH = 40
 
@@ -19,3 +24,8 @@ export ECO_BUFFER_SPAN  = 600
 
 # Least hold slack at ff, in ns, of a new or rewired pin before routing
 export ECO_HOLD_MARGIN  = 0.05
+
+# Register pins held high take the HI output of a spare tie within
+# ECO_TIE_REACH um, at most ECO_TIE_FANOUT pins a tie
+export ECO_TIE_REACH    = 250
+export ECO_TIE_FANOUT   = 72

@@ -79,5 +79,89 @@ expect "a resized spare is counted" [expr {$resized eq [list [$inverter getName]
 expect "a removed filler is counted" [expr {[llength $removed] == 1}]
 expect "an added buffer is counted" [expr {$added eq {extra_buffer}}]
 
+# -----------------------------------------------------------------------------
+# Clock port of a new flop's registers
+# -----------------------------------------------------------------------------
+
+eco::read_functions $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+eco::index_database $block
+expect "ring registers take ring_clk" [expr {[eco::register_port u_ring.snapshot_*] eq "ring_clk"}]
+expect "registers of two clock ports stop the edit" \
+  [expr {[catch {eco::register_port u_*} message] && [string match *FLW-0963* $message]}]
+puts "  $message"
+
+# -----------------------------------------------------------------------------
+# Chain ends
+# -----------------------------------------------------------------------------
+
+eco::read_chains $::env(ECO_CHAINS)
+expect "the start's chains end on no synchronizer stage" [expr {[eco::chain_end_faults] eq ""}]
+set ring_chain [lindex [lsort -integer [array names eco::chains]] end]
+set saved $eco::chains($ring_chain)
+lappend eco::chains($ring_chain) {u_status.u_toggle_sync.stage1[1]$_DFF_PP0_}
+set found [eco::chain_end_faults]
+expect "a chain that ends on a first stage is found" [expr {[llength $found] == 1}]
+puts "  [lindex $found 0]"
+set eco::chains($ring_chain) [linsert $saved 0 [$flop getName]]
+set eco::spare_of(first_stage) $flop
+lappend eco::items [dict create name first_stage kind flop register u_ring.u_status_armed_sync.stage1]
+set found [eco::chain_end_faults]
+expect "a spare bound to a first stage at a chain's head is found" [expr {[llength $found] == 1}]
+puts "  [lindex $found 0]"
+set eco::chains($ring_chain) $saved
+
+# -----------------------------------------------------------------------------
+# Chain head moves
+# -----------------------------------------------------------------------------
+
+set clk_chains [lrange [lsort -integer [array names eco::chains]] 0 end-1]
+set from [lindex $clk_chains end-1]
+set to   [lindex $clk_chains end]
+set head [eco::stem [lindex $eco::chains($from) 0]]
+set lengths [list [llength $eco::chains($from)] [llength $eco::chains($to)]]
+eco::chain_head [eco::stem [lindex $eco::chains($from) 1]] $to
+expect "a head move of a flop that no chain begins with stops the edit" \
+  [expr {[catch {eco::move_heads $block} message] && [string match *FLW-0969* $message]}]
+puts "  $message"
+set eco::heads {}
+eco::chain_head $head $to
+eco::move_heads $block
+expect "a head move shortens one chain and lengthens the other" \
+  [expr {[llength $eco::chains($from)] == [lindex $lengths 0] - 1 && [llength $eco::chains($to)] == [lindex $lengths 1] + 1
+         && [eco::stem [lindex $eco::chains($to) 0]] eq $head}]
+set moved [eco::register_inst $head]
+set second [$block findInst [eco::db_name [lindex $eco::chains($to) 1]]]
+expect "the moved flop drives the old head's scan input" \
+  [expr {[[$second findITerm SCD] getNet] eq [[$moved findITerm Q] getNet]}]
+
+# -----------------------------------------------------------------------------
+# Moved loads and pins held high
+# -----------------------------------------------------------------------------
+
+eco::net pending register u_ring.snapshot_pending Q
+eco::net toggle  register u_ring.snapshot_toggle  Q
+set eco::moves {}
+eco::move pending toggle toggle
+expect "a move at a driver with no input on the source stops the edit" \
+  [expr {[catch {eco::move_loads} message] && [string match *FLW-0964* $message]}]
+puts "  $message"
+set eco::moves {}
+
+eco::hold_high {u_status.snapshot_data*} RESET_B
+expect "pins beyond every tie's reach stop the edit" \
+  [expr {[catch {eco::tie_high $block test 20000 72} message] && [string match *FLW-0967* $message]}]
+puts "  $message"
+expect "more pins than the ties may take stop the edit" \
+  [expr {[catch {eco::tie_high $block test 250000 2} message] && [string match *FLW-0967* $message]}]
+puts "  $message"
+set tie_of [eco::tie_high $block test 250000 72]
+set counts [dict create]
+dict for {iterm tie} $tie_of {
+  dict incr counts [$tie getName]
+}
+expect "every held pin is on a tie, none over its fanout ([dict values $counts])" \
+  [expr {[dict size $tie_of] > 0 && [tcl::mathfunc::max {*}[dict values $counts]] <= 72
+         && [lsort -unique [lmap {iterm tie} $tie_of {string match test_spare_*_high [[$iterm getNet] getName]}]] eq 1}]
+
 puts "Metal-only ECO stops: $faults faults"
 exit [expr {$faults > 0}]

@@ -4,6 +4,10 @@
 
 namespace eval eco {
   variable items    {}
+  variable moves    {}
+  variable held     {}
+  variable branches {}
+  variable heads    {}
   variable nets
   variable places
   variable spare_of
@@ -162,11 +166,70 @@ proc eco::gate {name type place args} {
 }
 
 # A new register on a spare scan flop. Clock, scan pins and reset are joined
-# by the flow; reset_like names the registers whose reset net it takes.
+# by the flow; reset_like names the registers whose clock port and reset net
+# it takes.
 proc eco::flop {name type place register reset_like args} {
   variable items
   lappend items [dict create name $name type $type output Q place $place kind flop register $register \
-    reset_like $reset_like pins $args]
+    reset_like $reset_like port [register_port $reset_like] pins $args]
+}
+
+# Clock port of the registers that a pattern names, which must share one
+proc eco::register_port {pattern} {
+  variable registers
+  set ports {}
+  foreach name [lsort [array names registers $pattern]] {
+    set clock [$registers($name) findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    lassign [clock_path [$clock getNet]] cells gating root
+    if {$root ni $ports} {
+      lappend ports $root
+    }
+  }
+  if {[llength $ports] != 1} {
+    utl::error FLW 963 "The registers $pattern are clocked from [llength $ports] ports ('[join $ports {', '}]'), not one"
+  }
+  lindex $ports 0
+}
+
+# A longer clock branch than the settings allow, for the new flops of one
+# port, where no spare flop lies within the usual branch of a leaf
+proc eco::clock_branch {port microns} {
+  variable branches
+  dict set branches $port $microns
+}
+
+proc eco::branch_limit {port} {
+  variable branches
+  if {[dict exists $branches $port]} {
+    return [dict get $branches $port]
+  }
+  return $::env(ECO_CLOCK_BRANCH)
+}
+
+# The first flop of a chain moves to the head of another chain that begins
+# beside it, so that a new flop may join the first chain and the chains stay
+# balanced
+proc eco::chain_head {register chain} {
+  variable heads
+  lappend heads [list $register $chain]
+}
+
+# Loads of a database net that the change moves onto a table signal: every
+# load but scan pins, antenna diodes and the table's own cells, or with only
+# given, just the inputs of the cells that drive the nets it names
+proc eco::move {source target {only {}}} {
+  variable moves
+  lappend moves [list $source $target $only]
+}
+
+# Register pins that the change holds high, each from the tie cell of a
+# nearby spare cluster
+proc eco::hold_high {patterns pin} {
+  variable held
+  lappend held [list $patterns $pin]
 }
 
 # An input of an existing cell that the change drives from a table net
@@ -263,8 +326,8 @@ proc eco::iterm_location {iterm} {
 }
 
 # Cells are bound in table order, each to the free spare of its type that
-# lies nearest to its place. Flops take only the spares given, those near a
-# clock leaf that they may join.
+# lies nearest to its place. Flops take only the spares given for their
+# clock port, those near a leaf of it that they may join.
 proc eco::bind_spares {flops} {
   variable items
   variable places
@@ -274,7 +337,7 @@ proc eco::bind_spares {flops} {
       continue
     }
     set name [dict get $item name]
-    set allowed [expr {[dict get $item kind] eq "flop" ? $flops : {}}]
+    set allowed [expr {[dict get $item kind] eq "flop" ? [dict get $flops [dict get $item port]] : {}}]
     set spare_of($name) [take_spare [dict get $item type] $places([dict get $item place]) $allowed]
   }
 }
@@ -283,11 +346,11 @@ proc eco::bind_spares {flops} {
 # Wiring
 # -----------------------------------------------------------------------------
 
-# The tie nets are do-not-touch, so the mark is lifted around each change of
-# a pin and set again
+# The tie nets and the spares that an earlier change bound are do-not-touch,
+# so the mark is lifted around each change of a pin and set again
 proc eco::rewire {target net} {
   set held {}
-  foreach other [list [$target getNet] $net] {
+  foreach other [list [$target getNet] $net [$target getInst]] {
     if {$other ne "NULL" && [$other isDoNotTouch]} {
       $other setDoNotTouch 0
       lappend held $other
@@ -428,6 +491,128 @@ proc eco::insert_spare {block spare net loads name} {
   }
   lappend eco::touched [$output getName]
   return $spare
+}
+
+# Loads moved by the table, each onto the nearest net of its target
+proc eco::move_loads {} {
+  variable moves
+  variable nets
+  variable spare_of
+  set table_cells [lmap {name spare} [array get spare_of] {set spare}]
+  set moved {}
+  foreach entry $moves {
+    lassign $entry source target only
+    set cells {}
+    foreach name $only {
+      foreach output $nets($name) {
+        set driver [$output getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend cells [$driver getInst]
+        }
+      }
+    }
+    set loads {}
+    foreach net $nets($source) {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE CLK} || $inst in $table_cells
+            || [[$inst getMaster] getType] eq "CORE_ANTENNACELL" || $only ne "" && $inst ni $cells} {
+          continue
+        }
+        lappend loads $iterm
+      }
+    }
+    if {$loads eq ""} {
+      utl::error FLW 964 "No load of $source is moved onto $target[expr {$only eq "" ? "" : " at the drivers of $only"}]"
+    }
+    foreach iterm $loads {
+      rewire $iterm [signal_net $target [iterm_location $iterm]]
+      lappend moved [list $source $target $iterm]
+    }
+  }
+  return $moved
+}
+
+# Held pins go to the HI outputs of the spare clusters' tie cells, no tie
+# taking more than fanout pins or any pin beyond reach. Pins with the fewest
+# ties in reach choose first, the farthest of them first, each the nearest
+# tie with room. The HI output has no timing arc, so only the pins' own
+# limits and the wire bound each tie net.
+proc eco::tie_high {block prefix reach fanout} {
+  variable held
+  variable registers
+  set pins {}
+  foreach entry $held {
+    lassign $entry patterns pin
+    foreach pattern $patterns {
+      set names [lsort -dictionary [array names registers $pattern]]
+      if {$names eq ""} {
+        utl::error FLW 965 "The database has no register $pattern to hold high"
+      }
+      foreach name $names {
+        set iterm [$registers($name) findITerm $pin]
+        if {$iterm eq "NULL"} {
+          utl::error FLW 966 "Register $name has no pin $pin"
+        }
+        lappend pins $iterm
+      }
+    }
+  }
+
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_tie$} [$inst getName]]} {
+      lappend ties $inst
+    }
+  }
+  set choices {}
+  foreach iterm $pins {
+    set options {}
+    foreach tie $ties {
+      set d [distance [iterm_location $iterm] [location $tie]]
+      if {$d <= $reach} {
+        lappend options [list $d $tie]
+      }
+    }
+    if {$options eq ""} {
+      utl::error FLW 967 "No spare tie cell lies within [expr {$reach / 1000.0}] um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set options [lsort -integer -index 0 $options]
+    lappend choices [list [llength $options] [lindex $options 0 0] $iterm $options]
+  }
+  set choices [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $choices]]
+  set tie_of [dict create]
+  set count [dict create]
+  foreach choice $choices {
+    lassign $choice number nearest iterm options
+    foreach option $options {
+      set tie [lindex $option 1]
+      if {![dict exists $count $tie] || [dict get $count $tie] < $fanout} {
+        dict set tie_of $iterm $tie
+        dict incr count $tie
+        break
+      }
+    }
+    if {![dict exists $tie_of $iterm]} {
+      utl::error FLW 967 "No spare tie cell with room lies within [expr {$reach / 1000.0}] um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+
+  set high [dict create]
+  foreach tie [lsort -unique [lmap {iterm tie} $tie_of {$tie getName}]] {
+    set inst [$block findInst $tie]
+    regexp {^(spare_\d+)_tie$} $tie -> cluster
+    set net [odb::dbNet_create $block "${prefix}_${cluster}_high"]
+    $inst setDoNotTouch 0
+    [$inst findITerm HI] connect $net
+    $inst setDoNotTouch 1
+    lappend eco::touched [$net getName]
+    dict set high $tie $net
+  }
+  foreach iterm $pins {
+    rewire $iterm [dict get $high [[dict get $tie_of $iterm] getName]]
+  }
+  return $tie_of
 }
 
 # Free spare inputs left on the tie net are counted by cell, so that the
@@ -683,6 +868,62 @@ proc eco::join_chain {block flop chain} {
   rewire $successor [[$flop findITerm Q] getNet]
   set chains($chain) [linsert $chains($chain) [expr {$position + 1}] [$flop getName]]
   list [expr {$position + 1}] [expr {$hops / 1000.0}] [$from getName] $successor
+}
+
+# Head moves of the table, each checked to start at a chain's first flop
+proc eco::move_heads {block} {
+  variable heads
+  variable chains
+  set moved {}
+  foreach entry $heads {
+    lassign $entry register chain
+    set flop [register_inst $register]
+    set member [string map {\\ ""} [$flop getName]]
+    lassign [chain_of $member] from position
+    if {$from eq "" || $position != 0} {
+      utl::error FLW 969 "$register is not the first flop of a chain"
+    }
+    if {![info exists chains($chain)] || $chain == $from} {
+      utl::error FLW 995 "$register cannot move from chain $from to chain $chain"
+    }
+    leave_chain $flop
+    set head [$block findInst [db_name [lindex $chains($chain) 0]]]
+    rewire [$flop findITerm SCD] [[$head findITerm SCD] getNet]
+    rewire [$head findITerm SCD] [[$flop findITerm Q] getNet]
+    set chains($chain) [linsert $chains($chain) 0 $member]
+    lappend moved [list $register $from $chain [distance [location $flop] [location $head]]]
+  }
+  return $moved
+}
+
+# Register that a chain member holds: a bound spare flop holds its table
+# register, any other flop its own
+proc eco::member_register {name} {
+  variable items
+  variable spare_of
+  foreach item $items {
+    if {[dict get $item kind] eq "flop" && [info exists spare_of([dict get $item name])]
+        && [$spare_of([dict get $item name]) getName] eq $name} {
+      return [dict get $item register]
+    }
+  }
+  stem $name
+}
+
+# A chain must not begin or end on a synchronizer's first stage, whose
+# output the crossing check takes as unresolved at a scan port
+proc eco::chain_end_faults {} {
+  variable chains
+  set faults {}
+  foreach chain [lsort -integer [array names chains]] {
+    foreach end [lsort -unique [list [lindex $chains($chain) 0] [lindex $chains($chain) end]]] {
+      set register [member_register $end]
+      if {[regexp {\.stage1(\[[0-9]+\])?$} $register]} {
+        lappend faults "chain $chain ends on the synchronizer stage $register ($end)"
+      }
+    }
+  }
+  return $faults
 }
 
 # -----------------------------------------------------------------------------
