@@ -141,13 +141,21 @@ eco-equivalence: $(ECO_LAYOUT_REVISIONS:%=eco-equivalence-%)
 
 include $(FLOW_ROOT)/flow/eco_metal_config.mk
 
-ECO_METAL_REVISIONS := tda_100_eco3
+ECO_METAL_REVISIONS := tda_100_eco3 tda_100_rdc tda_100_eco3_rdc
 
 # The third ECO starts from the grade's revision B, laid out in its copy
 ECO_GRADE_SRC                 = $(ECO_LAYOUT_BUILD)/tda_100/src
 ECO_START_ODB_tda_100_eco3    = $(ECO_GRADE_SRC)/build/flow_work/results/sky130hd/tda/base/5_route.odb
 ECO_START_DEF_tda_100_eco3    = $(ECO_GRADE_SRC)/build/tda/flow/final.def
 ECO_START_CHAINS_tda_100_eco3 = $(ECO_GRADE_SRC)/build/tda/flow/scan_chains.txt
+
+# The mend of the reset-domain crossings on revision B and on ECO 3, in metal
+ECO_START_ODB_tda_100_rdc         = $(ECO_START_ODB_tda_100_eco3)
+ECO_START_DEF_tda_100_rdc         = $(ECO_START_DEF_tda_100_eco3)
+ECO_START_CHAINS_tda_100_rdc      = $(ECO_START_CHAINS_tda_100_eco3)
+ECO_START_ODB_tda_100_eco3_rdc    = $(ECO_LAYOUT_BUILD)/tda_100_eco3/flow/final.odb
+ECO_START_DEF_tda_100_eco3_rdc    = $(ECO_LAYOUT_BUILD)/tda_100_eco3/flow/final.def
+ECO_START_CHAINS_tda_100_eco3_rdc = $(ECO_LAYOUT_BUILD)/tda_100_eco3/flow/scan_chains.txt
 
 # laypnr's router cures antennas with metal bridges alone, so it adds no cell
 ECO_METAL_ROUTE_OPTIONS = -bridge_antennas
@@ -182,9 +190,11 @@ $$(ECO_FLOW_$(1))/final.def: $$(ECO_FLOW_$(1))/hash/eco.hash
 
 # The stops of the script on bad edits: a flop on a gated leaf, and a moved,
 # resized, removed or added cell
-$$(ECO_FLOW_$(1))/reports/metal_test.rpt: $$(ECO_START_ODB_$(1)) $$(addprefix $$(FLOW_ROOT)/flow/,eco_metal_test.tcl eco_spares.tcl eco_patch.tcl)
+$$(ECO_FLOW_$(1))/reports/metal_test.rpt: $$(ECO_START_ODB_$(1)) $$(ECO_START_CHAINS_$(1)) \
+  $$(addprefix $$(FLOW_ROOT)/flow/,eco_metal_test.tcl eco_spares.tcl eco_patch.tcl)
 	@mkdir -p $$(@D)
-	ECO_START=$$(ECO_START_ODB_$(1)) $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco_metal_test.tcl \
+	ECO_START=$$(ECO_START_ODB_$(1)) ECO_CHAINS=$$(ECO_START_CHAINS_$(1)) \
+	  $$(FLOW_LAYPNR) -no_init -threads $$(ECO_LAYOUT_THREADS) -exit $$(FLOW_ROOT)/flow/eco_metal_test.tcl \
 	  > $$@.log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL|Metal)' $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
 
 eco-checks-$(1): $$(ECO_FLOW_$(1))/reports/metal_test.rpt
