@@ -10,7 +10,9 @@ implementation specification before any design work, by working concrete
 cases through it. Every finding below was shown with a failing case, and the
 plan was fixed before the RTL was written. Findings R20 and R21 came from
 later work on the bank pipeline and the view enable, and went through the
-same review.
+same review. Findings R34 and R35 concern the reset-domain crossings between
+the ring and the status logic, and every delivered revision carries their
+fix.
 
 Serious findings lose or corrupt counts, stop a view, or leave a target
 unmet. Minor findings are budget and bookkeeping errors that the fix closes
@@ -207,6 +209,33 @@ straps; the run with the feed points at the outline is recorded separately.
        clears the view's banks and label counts before counting starts at
        the third line start.
      - ``test=ring`` with a disable and enable across open labels, in place.
+   * - R34. A ring reset could pass a mixed control word to clk
+     - MIN_COUNT holds 0x0040 and the control toggle is 1. ``ring_rst_n``
+       alone falls just before a ring_clk edge that loads the control word,
+       so its bits may keep the old value or take the reset value (0x0041 or
+       0x0000), and the toggle falls. The toggle's synchronizer resolves one
+       clk edge before that of the ring reset, and ``enable`` and
+       ``min_count`` take the mixed word, which stands for the whole reset.
+     - Serious
+     - The control request passes a third clk stage, as the snapshot request
+       does, so the clk side sees the ring reset no later than the toggle
+       change that it causes and never takes a word that the reset met.
+     - ``make reset-crossing``, a directed bench run that must fail on the
+       RTL without the fix and pass on every revision with it. Sign-off
+       ``crossings`` at every level (``runs/rdc_1.rst``).
+   * - R35. A clk reset changed the snapshot copies under a ring read
+     - A snapshot has completed and FRONT_DESC is read. ``rst_n`` alone falls
+       just before the ring_clk edge of byte 2 and clears the copies at that
+       edge, so the reply can mix bits of the old count and of 0, and
+       ``ring_out_data`` can go metastable.
+     - Serious
+     - The copies have no reset. The ring takes the clk side's armed flag
+       (``settle[4]``, low during a clk reset and for five cycles after it)
+       through a two-stage synchronizer, clears SNAPSHOT bit 0 while it is
+       low and sends a held request once it is high. A snapshot completes
+       only from a third stage on the acknowledge.
+     - ``make reset-crossing``, as for R34. Sign-off ``crossings`` at every
+       level (``runs/rdc_1.rst``).
 
 3. Speed grade
 ==============

@@ -106,7 +106,9 @@ During ``rst_n`` the event links are not ready, no label is busy and
 cycles (6.4 us) with ``evt_ready`` low. A descriptor cut by ``rst_n`` ends
 without ``desc_last``, and the classifier finds the next one by its header
 marker (0xD5). During ``ring_rst_n``, ``ring_out_valid`` is low, and the ring
-takes bytes from the third ring_clk edge after the release.
+takes bytes from the third ring_clk edge after the release. After ``rst_n``
+alone, SNAPSHOT bit 0 and the status counters read 0 until a snapshot
+completes after the release (interface specification, section 6.1).
 
 The block's constraints bound each reset port by one clk period (12.5 ns)
 from the port to the synchronizers, without clock latency, in place of a port

@@ -147,8 +147,10 @@ q = gray[7:5]. The 0 degree pair bin is 8 q(x-1, y) + q(x, y) and the
 ------------
 
 A view counts pixels once it is enabled and its bank clear has ended, from
-its third ``pix_sol`` after that point (section 5.3). A counted pixel with
-label L updates the histograms of L as follows.
+its third ``pix_sol`` after that point (section 5.3). A ``pix_sol``
+transferred two cycles before ``evt_ready`` rises at the end of the clear, or
+later, is after that point. A counted pixel with label L updates the
+histograms of L as follows.
 
 ============================= ===============================================
 Condition                     Update
@@ -170,10 +172,15 @@ the view is counting. While the view is not counting no pixel is checked.
 
 A ``pix_sol`` that does not follow exactly 1,024 pixels since the previous
 one, and a 1,025th pixel without ``pix_sol``, each increment the view's
-line-error counter, so one missing ``pix_sol`` counts twice. The column
-restarts at every ``pix_sol`` and wraps after 1,023. The first ``pix_sol``
-after a reset or enable is not checked, and lines are not checked while the
-view is off or clearing.
+line-error counter, so one missing ``pix_sol`` counts twice. Further pixels
+without ``pix_sol`` add no error until the next one. The column restarts at
+every ``pix_sol`` and wraps after 1,023. The first ``pix_sol`` after a reset
+or enable is not checked, and lines are not checked while the view is off or
+clearing.
+
+The LBP codes and pair bins of a line that does not hold exactly 1,024
+pixels, and of the two lines after it, are free. N and the pair counts still
+follow section 2.2.
 
 3. Events and labels
 ====================
@@ -191,7 +198,8 @@ A merge (B joins A) adds every bin of B into the same bin of A, saturating,
 adds N(B) into N(A), saturating, and clears B. A close of label L reads and
 clears the histograms and N of L. When N(L) is at least the ring's minimum
 count, a descriptor follows (section 4). Otherwise no descriptor follows and
-the view's small-close counter is incremented.
+the view's small-close counter is incremented. N is compared with MIN_COUNT
+as the clk domain holds it two cycles after the close starts executing.
 
 3.2 Busy labels
 ---------------
@@ -239,9 +247,10 @@ the transfer, since
 the base revision has no room beyond eight events. In the second ECO
 revision ``evt_ready`` falls when six events are held, counting an event
 transferred in the same cycle, and an event is transferred in each cycle in
-which ``evt_valid`` is high and fewer than eight events are held, whatever
-``evt_ready``. A segmenter that stops offering within two cycles after
-``evt_ready`` falls thus has every event taken (the integration notes).
+which ``evt_valid`` is high and fewer than eight events are held or the view
+is off, whatever ``evt_ready``. A segmenter that stops offering within two
+cycles after ``evt_ready`` falls thus has every event taken (the
+integration notes).
 
 3.4 Colliding requests
 ----------------------
@@ -255,7 +264,7 @@ Pixel and sequencer operations on one bank word     Both take effect in issue or
                                                     at any distance between them.
 Pixel of a label that a merge is adding into (A)    Counted, on top of the merged counts
 Events that name busy labels                        Section 3.2
-Event offered while eight are held                  Not transferred (``evt_ready`` low)
+Event offered while eight are held                  Not transferred (``evt_ready`` low) unless the view is off
 Closes of both views wanting the descriptor unit    Taken one at a time. The order between the views is free,
                                                     and neither waits for more than one descriptor of the other
 View disabled during a close                        The close and every held event of the view finish,
@@ -406,10 +415,13 @@ The registers are 16 bits wide.
 ========= =============== ====== =========== =====================================================
 Address   Name            Access Reset       Function
 ========= =============== ====== =========== =====================================================
-0x00      CONTROL         RW     0x0003      Bit 0 front view enable, bit 1 rear view enable
+0x00      CONTROL         RW     0x0003      Bit 0 front view enable, bit 1 rear view enable.
+                                             Bits [15:2] read 0
 0x01      MIN_COUNT       RW     0x0001      Least N for which a close gives a descriptor
 0x02      SNAPSHOT        RW     0x0000      Write with bit 0 set: take a snapshot.
-                                             Read: bit 0 is 1 when the snapshot is complete
+                                             Read: bit 0 is 1 when the snapshot is complete,
+                                             and a clk domain reset clears it.
+                                             Bits [15:1] read 0
 0x03      VERSION         RO     0x0100      Design revision
 0x10      FRONT_BUSY_PIX  RO     0           Front busy-label pixels
 0x11      FRONT_DISCARD   RO     0           Front discarded events
@@ -423,17 +435,21 @@ Address   Name            Access Reset       Function
 The status counters count in the clk domain, are 16 bits wide and saturate
 at 65,535. A snapshot copies all twelve counters at one clk edge and clears
 them, so each snapshot gives the counts since the previous one. The counter
-registers read the copies once SNAPSHOT bit 0 is 1, and 0 while a snapshot
-is in progress. A snapshot write while a snapshot is in progress is held
-and started when that one completes, so bit 0 is next set by a snapshot
-taken after the last write. A write of SNAPSHOT with bit 0 clear does
-nothing. A descriptor is counted when its header is formed.
+registers read the copies while SNAPSHOT bit 0 is 1, and 0 while it is 0. A
+snapshot write while a snapshot is in progress is held and started when that
+one completes, so bit 0 is next set by a snapshot taken after the last write.
+A snapshot request that the clk domain has not taken when ``rst_n`` falls is
+taken after the release (section 6.1). One that it has taken may complete,
+and the reset then clears bit 0, so a controller that finds bit 0 clear
+after a clk domain reset writes SNAPSHOT again. A write of SNAPSHOT with bit
+0 clear does nothing. A descriptor is counted when its header is formed.
 
 5.3 View enable
 ---------------
 
-A view's enable reaches the clk domain within 250 ns of the end of its write
-frame.
+A CONTROL or MIN_COUNT write reaches the clk domain within 250 ns of the end
+of its frame. A value that stands for less than that may have no effect, and
+the clk domain ends with the last value written.
 A disable stops counting the view's pixels at its next ``pix_sol`` and
 takes effect on events at once: from then on the view's events are
 transferred, discarded without touching labels or ``evt_busy``, and counted
@@ -441,8 +457,8 @@ as events taken while off. Events already held, and the one running, finish,
 and their descriptors are sent. The view's pipelines then drain and its
 clock gate stops.
 
-An enable clears the view's banks and label counts (512 cycles, with
-``evt_ready`` low) and the view then counts from its third ``pix_sol``, once
+An enable clears the view's banks and label counts (``evt_ready`` is then low
+for 514 cycles), and the view then counts from its third ``pix_sol``, once
 both line buffers hold lines of the new period. Labels that were open when
 the view was disabled are therefore empty when it restarts.
 
@@ -455,9 +471,15 @@ the view was disabled are therefore empty when it restarts.
 ``rst_n`` alone returns the clk domain to its reset state while the ring
 keeps running. During the reset ``evt_ready``, ``evt_busy`` and
 ``desc_valid`` are 0. After its release every bank word is cleared, which
-takes 512 cycles, and the view control takes the ring's values within 200 ns.
-Each view then counts from its third ``pix_sol``. Label counts, queues and status
+takes 512 cycles, and the clk domain takes the ring's CONTROL and MIN_COUNT
+values, those written during the reset included, within 275 ns. Each view
+then counts from its third ``pix_sol``. Label counts, queues and status
 counters are cleared, and the descriptor sequence number restarts at 0.
+
+SNAPSHOT bit 0 reads 0 from four ring_clk cycles after ``rst_n`` falls until
+a snapshot completes after the release. A counter read whose byte 2 arrives
+within those four cycles returns the last copy taken before the reset or 0,
+and a later one returns 0 until then.
 
 The first rising edge of ``clk`` that samples ``rst_n`` high is edge 1 of the
 release. ``evt_ready`` of both views is low at edges 1 to 517 and high at

@@ -381,10 +381,20 @@ corners, within the tree builder's bound. The SRAM clock pins widen it by
 up to 0.06 ns at the slow corner.
 
 Every crossing between the clocks uses a listed scheme. The reset state of the
-ring and the control and snapshot request toggles enter the clk domain through
-two-stage synchronizers, the acknowledge toggles return the same way, and the
-control word and the snapshot counts are held stable while their handshake
-is pending.
+ring enters the clk domain through a two-stage synchronizer. The control and
+snapshot request toggles pass a two-stage synchronizer and one more stage, so
+that the clk side sees a ring reset no later than the toggle change that the
+reset causes, even with one late resolution, and never takes that change for
+a request. The acknowledge toggles and the clk side's armed flag return
+through two-stage synchronizers, and the snapshot acknowledge passes one more
+stage, so that the ring sees a clk reset no later than the acknowledge change
+that it causes. The control word has no reset and is held stable while its
+handshake is pending. A ring reset that meets a load of the word can leave it
+mixed, but the clk side never takes the toggle change of that reset, and the
+first flip after the release carries the reset values. The snapshot copies
+have no reset and change only when a snapshot is taken. The ring reads them
+only while SNAPSHOT bit 0 is set, and clears that bit while the clk side is
+not armed (section 8).
 
 8. Resets
 =========
@@ -395,9 +405,25 @@ synchronizer of two stages. A reset of one domain alone returns that domain
 to its reset state while the other keeps running, as the interface
 specification, section 6, gives it. The ring side repeats the whole control
 word continuously, and the clk side ignores the control handshake while its
-synchronized copy of ``ring_rst_n`` is asserted. The clk domain's reset state
-thus converges to the ring's values within about 200 ns, however many writes
-came before.
+synchronized copy of ``ring_rst_n`` is asserted. After ``rst_n`` alone the clk
+side takes the word in flight at edge 6 of the release (two reset
+synchronizer edges, three request stages and the load), and a value written
+during the reset arrives one round trip later (3 ring_clk and 4 clk edges).
+The clk domain thus holds the ring's values within 6 x 12.5 + 3 x 50 +
+4 x 12.5 = 275 ns of the release, however many writes came before.
+
+The snapshot copies have no reset, because the ring may be reading one when
+``rst_n`` falls. The clk side's armed flag (``settle[4]`` in ``tda_status``)
+is low during a clk reset and for five cycles after its release, while the
+snapshot acknowledge adopts the ring's toggle without a snapshot. The ring
+takes the flag through a two-stage synchronizer. While its copy is low the
+ring clears SNAPSHOT bit 0, holds a new request and marks a pending one to be
+sent again, and it sends them once the copy is high. SNAPSHOT bit 0 is
+therefore cleared at the third ring_clk edge after ``rst_n`` falls, or the
+fourth with one late resolution. Only a read whose byte 2 arrives at that
+edge or an earlier one can still return the last copy, which gives the four
+ring_clk cycles of the interface specification, section 6.1, and no read
+returns a mix of two copies.
 
 Both resets must be held for at least 400 ns, eight ring_clk periods or 32 clk
 periods. The table below lists what a reset must clear while it is asserted,
@@ -409,15 +435,17 @@ What the reset clears                                                  Edges    
 Registers with asynchronous reset, both domains                        none             at once
 clk side sees ``ring_rst_n`` through its synchronizer and clears its   3 clk            37.5 ns
 control acknowledge
-Snapshot request falls to the ring's reset toggle (one stage more)     4 clk            50 ns
-One control handshake in flight completes or is dropped (request into  3 clk + 3 ring   187.5 ns
+Control and snapshot requests fall to the ring's reset toggles (one    4 clk            50 ns
+stage more), and the snapshot acknowledge follows
+Ring sees the clk side's armed flag fall and clears SNAPSHOT bit 0     3 ring           150 ns
+One control handshake in flight completes or is dropped (request into  4 clk + 3 ring   200 ns
 clk, acknowledge back into ring_clk)
 Minimum reset length                                                   8 ring, 32 clk   400 ns
 ====================================================================== ================ =========
 
-The longest item, a handshake round trip of 187.5 ns, is covered more than
-twice. After release the reset synchronizers take two edges of their clock,
-and the bank clear then holds ``evt_ready`` low for 512 cycles.
+The longest item, a handshake round trip of 200 ns, is covered twice. After
+release the reset synchronizers take two edges of their clock, and the bank
+clear then holds ``evt_ready`` low for 512 cycles.
 
 9. Modes and scan
 =================
@@ -980,11 +1008,11 @@ not transferred once ``evt_ready`` is back.
   ``evt_ready``; every position from three before to one after must be
   reached. The enable crosses to ``clk`` in a handshake that repeats on its
   own, so that edge follows the enable frame by a varying number of cycles
-  (7 at 12.5 ns; 3, 8 or 13 at 10.0 ns, within the 250 ns of the interface
-  specification, section 5.3). The run expects the delay of the clear before
-  and tries a missed position again, up to 24 times. Its first form expected
-  the first clear's delay at every clear, and at 10.0 ns it failed with 14
-  faults of its own stimulus (a clear 13 cycles after the frame where 3 were
+  (4 or 12 at 12.5 ns; 4, 9 or 14 at 10.0 ns, within the 250 ns of the
+  interface specification, section 5.3). The run expects the delay of the
+  clear before and tries a missed position again, up to 24 times. Its first
+  form expected the first clear's delay at every clear, and at 10.0 ns it
+  failed with 14 faults of its own stimulus (a clear ten cycles later than
   expected); no check of the design failed in that run.
 
 Beyond the monitor and the scoreboard, the run checks that ``evt_ready``,
@@ -992,11 +1020,11 @@ Beyond the monitor and the scoreboard, the run checks that ``evt_ready``,
 ``evt_ready`` follows the held events (high below six) while a window is open,
 and at every reset and clear that no transferred event is lost or applied
 twice, by the snapshot of each view's counts against the scoreboard. On the
-RTL of ``tda_eco2`` (12.5 ns) and of ``tda_100`` (10.0 ns) it passed. Two
-changes put into a copy of the revision's RTL made it fail: ready falling at
-seven held events (``evt_ready`` high with six held, reported at cycle 4,205),
-and an event at seven held transferred but not queued (a busy label that no
-event frees, at cycle 18,285).
+delivered RTL of ``tda_eco2`` (12.5 ns) and of ``tda_100`` (10.0 ns) it
+passed. Two changes put into a copy of the revision's RTL made it fail: ready
+falling at seven held events (``evt_ready`` high with six held, reported at
+cycle 4,205), and an event at seven held transferred but not queued (a busy
+label that no event frees, at cycle 18,285).
 
 In the first cycle after a bank clear ends, ``evt_ready`` and the room are
 still the ones formed in the clear, so no event is taken there in any
@@ -1426,6 +1454,8 @@ the qualified crossing of the snapshot data covers them. The header's bits
 hold from the end of the descriptor's pass to the next grant, at least ten
 edges later, so they still belong to the descriptor that the counter counts
 two edges after the pass. Flags and copies are clocked by ungated ``clk``.
+The flags take the core reset, and their copies, like those of the counters,
+have no reset (section 8).
 The ring's read of 0x04 and VERSION's bit 0 are ORed into the byte-2 load of
 ``ring_out_data``. The change takes 4 flops and 20 gates and loads neither
 the lanes, the bank ports nor the pair-count accumulators.

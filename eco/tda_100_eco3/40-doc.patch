@@ -2,10 +2,10 @@ Interface of the third ECO revision: the SATURATED register and VERSION 0x0101
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -414,7 +414,9 @@
- 0x01      MIN_COUNT       RW     0x0001      Least N for which a close gives a descriptor
- 0x02      SNAPSHOT        RW     0x0000      Write with bit 0 set: take a snapshot.
-                                              Read: bit 0 is 1 when the snapshot is complete
+@@ -425,7 +425,9 @@
+                                              Read: bit 0 is 1 when the snapshot is complete,
+                                              and a clk domain reset clears it.
+                                              Bits [15:1] read 0
 -0x03      VERSION         RO     0x0100      Design revision
 +0x03      VERSION         RO     0x0101      Design revision
 +0x04      SATURATED       RO     0x0000      Bit 0 front, bit 1 rear: a counted descriptor had
@@ -13,7 +13,7 @@ Interface of the third ECO revision: the SATURATED register and VERSION 0x0101
  0x10      FRONT_BUSY_PIX  RO     0           Front busy-label pixels
  0x11      FRONT_DISCARD   RO     0           Front discarded events
  0x12      FRONT_SMALL     RO     0           Front closes below MIN_COUNT
-@@ -450,6 +452,48 @@
+@@ -463,6 +465,49 @@
  both line buffers hold lines of the new period. Labels that were open when
  the view was disabled are therefore empty when it restarts.
  
@@ -27,8 +27,8 @@ Interface of the third ECO revision: the SATURATED register and VERSION 0x0101
 +flags are sticky, and a snapshot copies them at the edge at which it
 +copies the counters and clears them there. A descriptor that is counted
 +at the snapshot's edge counts in the new period, and so does its flag.
-+The register reads the copies once SNAPSHOT bit 0 is 1, and 0 while a
-+snapshot is in progress.
++The register reads the copies while SNAPSHOT bit 0 is 1, and 0 while it
++is 0.
 +
 +A snapshot's copy of a flag is therefore 1 exactly when one of the
 +descriptors that its copy of FRONT_DESC or REAR_DESC counts had header
@@ -44,9 +44,10 @@ Interface of the third ECO revision: the SATURATED register and VERSION 0x0101
 +================================ ============================================
 +Event                            Flags and copies
 +================================ ============================================
-+``rst_n``                        Flags and copies are cleared. SATURATED
-+                                 reads 0 until a snapshot completes after
-+                                 the release, as the counters do.
++``rst_n``                        Flags are cleared and copies kept.
++                                 SATURATED reads 0 until a snapshot
++                                 completes after the release, as the
++                                 counters do (section 6.1).
 +``ring_rst_n`` alone             Flags and copies are kept, and the flags go
 +                                 on being set. SNAPSHOT bit 0 is 0 after the
 +                                 reset, so SATURATED reads 0 until the next
@@ -62,3 +63,16 @@ Interface of the third ECO revision: the SATURATED register and VERSION 0x0101
  6. Resets
  =========
  
+@@ -478,9 +523,9 @@
+ counters are cleared, and the descriptor sequence number restarts at 0.
+ 
+ SNAPSHOT bit 0 reads 0 from four ring_clk cycles after ``rst_n`` falls until
+-a snapshot completes after the release. A counter read whose byte 2 arrives
+-within those four cycles returns the last copy taken before the reset or 0,
+-and a later one returns 0 until then.
++a snapshot completes after the release. A counter or SATURATED read whose
++byte 2 arrives within those four cycles returns the last copy taken before
++the reset or 0, and a later one returns 0 until then.
+ 
+ The first rising edge of ``clk`` that samples ``rst_n`` high is edge 1 of the
+ release. ``evt_ready`` of both views is low at edges 1 to 517 and high at

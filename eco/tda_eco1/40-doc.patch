@@ -1,10 +1,9 @@
 Specification of the rounded LBP fraction
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fdf8e99..76fb917 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -315,8 +315,11 @@ The pair count C of a direction is the sum of its 64 bins as read (up to
+@@ -326,8 +326,11 @@
  22 bits). The header's C0 and C90 are C limited to 1,048,575. The features
  use the unlimited C.
  
@@ -19,10 +18,9 @@ index fdf8e99..76fb917 100644
  The features use the scaled quotient Q(x, D, k), an estimate of
  x 2^k / D defined bit for bit as follows, with every step in unsigned
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0cdc698..cebaba6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -249,12 +249,14 @@ SRT divider with a carry-save remainder and quotient digits from a small table
+@@ -249,12 +249,14 @@
  (How SRT Division Uses Lookup Tables in Binary, section Quotient Selection via
  Lookup Tables), and takes 14 cycles. The three banks of the view are then read
  and cleared in one pass. The LBP bins pass through the normalizing multiplier,

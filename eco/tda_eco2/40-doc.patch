@@ -21,7 +21,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  1.4 Descriptor link
  -------------------
-@@ -227,21 +227,21 @@
+@@ -235,22 +235,21 @@
  
  Each view holds up to eight accepted events that have not started, in
  addition to the one being executed. ``evt_ready`` is high when fewer than
@@ -37,14 +37,15 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 -the base revision has no room beyond eight events. In the second ECO
 -revision ``evt_ready`` falls when six events are held, counting an event
 -transferred in the same cycle, and an event is transferred in each cycle in
--which ``evt_valid`` is high and fewer than eight events are held, whatever
--``evt_ready``. A segmenter that stops offering within two cycles after
--``evt_ready`` falls thus has every event taken (the integration notes).
+-which ``evt_valid`` is high and fewer than eight events are held or the view
+-is off, whatever ``evt_ready``. A segmenter that stops offering within two
+-cycles after ``evt_ready`` falls thus has every event taken (the
+-integration notes).
 +six are held, counting an event transferred in the same cycle. An event is
 +transferred in each cycle in which ``evt_valid`` is high and fewer than
-+eight events are held, whatever ``evt_ready``. A segmenter that stops
-+offering within two cycles after ``evt_ready`` falls therefore has every
-+event taken (the integration notes).
++eight events are held or the view is off, whatever ``evt_ready``. A
++segmenter that stops offering within two cycles after ``evt_ready`` falls
++therefore has every event taken (the integration notes).
 +
 +During a clk domain reset, while the view's banks are being cleared, and in
 +the first cycle after a clear ends, ``evt_ready`` is low and no event is
@@ -58,13 +59,13 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  3.4 Colliding requests
  ----------------------
-@@ -255,7 +255,8 @@
+@@ -264,7 +263,8 @@
                                                      at any distance between them.
  Pixel of a label that a merge is adding into (A)    Counted, on top of the merged counts
  Events that name busy labels                        Section 3.2
--Event offered while eight are held                  Not transferred (``evt_ready`` low)
+-Event offered while eight are held                  Not transferred (``evt_ready`` low) unless the view is off
 +Event offered while six or seven are held           Transferred, although ``evt_ready`` is low
-+Event offered while eight are held                  Not transferred
++Event offered while eight are held                  Not transferred unless the view is off
  Closes of both views wanting the descriptor unit    Taken one at a time. The order between the views is free,
                                                      and neither waits for more than one descriptor of the other
  View disabled during a close                        The close and every held event of the view finish,
