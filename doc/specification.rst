@@ -1502,7 +1502,8 @@ east of ``tda_status``, beside chains 2 and 3. In cluster 01 they needed
 three far scan hops, which broke the slew limit, since the balance rule
 sends the four flops to chains 2 to 6 and the status clusters hold two
 ``buf_8`` (ECO 3 runs 1 and 2). Their clock is still an ungated ``clk``
-leaf, and their reset the core reset. The move went through the review of
+leaf. The flags keep the core reset, and the mend of section 18 holds the
+copies' reset pins high. The move went through the review of
 section 4 of the design review (R32, R33). Every net over 500 um is driven
 by a spare ``buf_8``.
 
@@ -1510,3 +1511,59 @@ After this change the free ``buf_8`` nearest the status logic lie in
 clusters 23 and 27. A later revision's spare plan would give the clusters
 beside the ring and status logic a second ``buf_8``, or place spare flops on
 the ungated leaves beside ``tda_status``.
+
+18. Mend of the reset-domain crossings
+======================================
+
+Every delivered revision carries the crossings of sections 7 and 8: a third
+clk stage on the control request, snapshot copies without reset, and the
+ring's copy of the clk side's armed flag with a third stage on the snapshot
+acknowledge. The RTL is a patch on each revision's RTL (``eco/rdc`` and, on
+the third ECO's function, ``eco/rdc_eco3``). Each level is that patch put as
+the last edit onto the routed layout of its revision, so the layouts of the
+base, both ECOs, revision B and ECO 3 stay as they are.
+
+18.1 Functional edit of the 80 MHz revisions
+--------------------------------------------
+
+The base, ECO 1 and ECO 2 take the mend from their mended netlists with the
+ECO script of the first two ECOs. Synthesis maps the copies to enable flops
+without reset, while the layout holds scan flops with reset behind an enable
+multiplexer, so the script compares such a register through a virtual
+multiplexer of its own output and a reset pin that the new cell lacks with a
+virtual tie. The 192 reset pins of the copies thus move to new tie cells,
+one for each 50 um square. The four new flops join a clock leaf of at least
+eight sinks and the chain with the shortest detour among the shortest
+chains, and the repair keeps 30% margin on slew and capacitance, because
+their scan enable and clock branches reach several hundred um.
+
+The table below gives the edits of ``runs/rdc_1.rst``.
+
+========================== ============ ============ ============
+Figure                     ``tda``      ``tda_eco1`` ``tda_eco2``
+========================== ============ ============ ============
+Cells added, removed       91, 36       87, 36       88, 36
+Cells resized, moved       0, 0         0, 0         0, 0
+New flops                  4            4            4
+Tie cells                  20           20           20
+========================== ============ ============ ============
+
+18.2 Metal-only edit of the grade
+---------------------------------
+
+Revision B and ECO 3 take the mend on spare cells with the script of
+section 17.2, whose table now also moves a net's loads to a new net, holds
+register pins high on the nearest clusters' tie outputs (at most 72 pins a
+tie within 250 um), and joins a new flop to the clock and chains of the
+registers that it is named like, ``ring_clk`` and chain 7 for the ring's
+three flops. No chain begins or ends on a synchronizer's first stage.
+
+On revision B the mend takes 12 spares of clusters 00 and 01 and three ties,
+with no cell added or moved and every new or rewired net within the slew
+limit. On ECO 3 the two free spare flops beside the ring and status logic
+take the armed flag's synchronizer, and the control request and the
+acknowledge stage sit in cluster 31, 200 um east, where no free ``buf_8``
+lies within 450 um. Their routes of 240 to 267 um, driven by size-1 spares,
+break the 0.5 ns slew limit at 22 pins (0.81 ns at most at ss). The spare
+plan's two flops a cluster cannot carry ECO 3 and the mend beside the ring
+together, which section 17.3 foresaw for the buffers.
