@@ -661,6 +661,45 @@ proc eco::map_net {block net near} {
   return $output
 }
 
+# Nearest register of the database behind a netlist register's data input,
+# found breadth first through logic and through registers yet to be created
+proc eco::data_source {inst} {
+  variable new
+  variable registers
+  variable clock_pins
+  set queue {}
+  foreach {pin net} $new(pins,$inst) {
+    if {![is_output $new(master,$inst) $pin] && $pin ni $clock_pins && $pin ni {RESET_B SET_B}} {
+      lappend queue $net
+    }
+  }
+  set seen [dict create]
+  for {set step 0} {$step < 64 && [llength $queue] > 0} {incr step} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net] || ![info exists new(driver,$net)]} {
+      continue
+    }
+    dict set seen $net 1
+    lassign $new(driver,$net) driver pin
+    if {$driver eq "port"} {
+      continue
+    }
+    set master $new(master,$driver)
+    if {[kind $master] in {sequential macro} && [info exists registers([stem $driver])]} {
+      set found $registers([stem $driver])
+      if {[$found getPlacementStatus] ne "NONE"} {
+        return $found
+      }
+    }
+    foreach {input input_net} $new(pins,$driver) {
+      if {![is_output $master $input] && $input ni $clock_pins && $input ni {RESET_B SET_B}} {
+        lappend queue $input_net
+      }
+    }
+  }
+  return ""
+}
+
 # New registers are scan flops, joined to a clock leaf and a chain later
 proc eco::create_register {block inst} {
   variable new
@@ -672,6 +711,15 @@ proc eco::create_register {block inst} {
   set flop [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $inst]]
   set registers([stem $inst]) $flop
   lappend created(registers) $flop
+
+  # The flop starts at the register of the database that its data comes
+  # from, so that its pins map to nets of that neighbourhood. From the
+  # origin, the nearest reset net was the ring reset synchronizer's at the
+  # die's west edge, and the new flops settled 600 um from their logic.
+  set source [data_source $inst]
+  if {$source ne ""} {
+    $flop setLocation {*}[location $source]
+  }
   foreach {pin net} $new(pins,$inst) {
     if {[is_output $new(master,$inst) $pin] || $pin in $clock_pins} {
       continue
