@@ -1532,17 +1532,17 @@ without reset, while the layout holds scan flops with reset behind an enable
 multiplexer, so the script compares such a register through a virtual
 multiplexer of its own output and a reset pin that the new cell lacks with a
 virtual tie. The 192 reset pins of the copies thus move to new tie cells,
-one for each 50 um square. The four new flops join a clock leaf of at least
-eight sinks and the chain with the shortest detour among the shortest
-chains, and the repair keeps 30% margin on slew and capacitance, because
-their scan enable and clock branches reach several hundred um.
+one for each 50 um square. A new flop starts at the register behind its
+data input, joins a clock leaf of at least eight sinks and the chain with
+the shortest detour among the shortest chains, and the repair of the
+mend's nets keeps 30% margin on slew and capacitance.
 
 The table below gives the edits of ``runs/rdc_1.rst``.
 
 ========================== ============ ============ ============
 Figure                     ``tda``      ``tda_eco1`` ``tda_eco2``
 ========================== ============ ============ ============
-Cells added, removed       91, 36       87, 36       88, 36
+Cells added, removed       71, 36       68, 36       66, 36
 Cells resized, moved       0, 0         0, 0         0, 0
 New flops                  4            4            4
 Tie cells                  20           20           20

@@ -61,3 +61,11 @@ release_3b_tda_100,2026-12-25,f2ada75,sign-off,0.317,0.000,0.084,0,0,500312.3,"r
 release_3b_tda_100_eco3,2026-12-25,f2ada75,sign-off,0.316,0.000,0.084,0,0,500312.3,"release run 3 part 2: metal-only edit rebuilt in 91 s, final DEF 4be81969a534551d (ECO 3's kept run); SIGNOFF PASS 31 checks, longest check 5,200 s; 0 cells added or moved; mutants 29/30, control 20/20 with mutant 100 set aside by sign-off's rule without proof; peak memory 45.1 GB"
 release_3b_checks,2026-12-25,f2ada75,own checks,,,,,,,"release run 3 part 2: every own check passed (mask compare PASS in 128 s, spare plan, metal-only stops, chain trace, scan and reset simulations, equivalence of five netlists, resume test 13/13) and the hand-offs of tda, tda_eco2, tda_100, tda_100_eco3 built; model check within 5.3 ps, port slack within 5.2 ps; make signoff: every level and check passed, exit 0, part 2 11,334 s"
 ci_6,2026-12-25,52825e0,ci,,,,,,,"bash .ci/run on a clean clone, empty HOME, machine otherwise idle: pass in 745 s (aim 1,200)"
+rdc_edit_1,2026-12-25,f433dae,ECO,,,,,,,"mend of the reset-domain crossings on the base: stopped with ODB-0440 (a new flop's clock sibling was another new flop, not yet clocked); the clk stage had a 2,015 um chain detour"
+rdc_edit_2,2026-12-25,586e5d1,ECO,1.440,0.000,-0.129,,0,,"mend on ECO 1's database: the ring_clk flops joined a leaf of two sinks, whose delay rose 0.43 ns at ff; hold -0.104 ns and removal -0.129 ns at ff, not stopped by the edit"
+rdc_signoff_tda_1,2026-12-25,b1a6efd,sign-off,1.984,0.000,0.098,0,,,"third edit of the base (88 added): electrical failed, scan enable slew 0.687 ns at ss on 14 pins; stopped before DRC"
+rdc_signoff_tda_2,2026-12-25,08a2602,sign-off,1.984,0.000,0.098,0,,,"fourth edit (repair with 30% margin): electrical failed again, 0.684 ns; the new flops sat 600 um west of their logic; stopped before DRC"
+rdc_edit_5,2026-12-25,d61c02a,ECO,1.849,0.000,0.092,,0,,"fifth edits, each new register started at the database register behind its data input: base 71 added 36 removed 0 moved (4866b7facaf17ffb), ECO 1 68 (3074bbb188e505eb), ECO 2 66 (de3eaa182c7a90c0); edit's own extraction; ECO 1 and ECO 2 rebuilt bit for bit"
+rdc_signoff_tda_3,2026-12-25,d61c02a,sign-off,1.984,0.000,0.098,0,0,488947.7,"fifth edit of the base: 30 passed, record failed on excepted_endpoints 7166 against 7542 (the copies' reset pins are gone)"
+rdc_signoff_tda,2026-12-25,d61c02a,sign-off,1.984,0.000,0.098,0,0,488947.7,"signoff run --record -j 6 on the same layout: SIGNOFF PASS 30 checks, DRC 2,284 s; mutants 29/30, control 20/20; hand-off of the base within 5.2 ps (model) and 4.3 ps (port slack)"
+rdc_metal_1,2026-12-25,08a2602,ECO,0.302,0.000,0.095,,0,,"metal-only mend on revision B: 12 spares and 3 ties, 0 added or moved, no slew miss, final DEF f79375f7c05c3b41; on ECO 3: 11 spares and 4 ties, 22 pins over the slew limit at ss (0.81 ns), final DEF 6ea4b1a1fcbcd706"
