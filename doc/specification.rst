@@ -1567,3 +1567,20 @@ lies within 450 um. Their routes of 240 to 267 um, driven by size-1 spares,
 break the 0.5 ns slew limit at 22 pins (0.81 ns at most at ss). The spare
 plan's two flops a cluster cannot carry ECO 3 and the mend beside the ring
 together, which section 17.3 foresaw for the buffers.
+
+18.3 Verification
+-----------------
+
+A two-state simulation with ideal synchronizers cannot show either fault,
+so ``make reset-crossing`` runs a directed bench of the ``tda`` top in the
+simulator that forces them. Its three cases are a ring reset that meets a
+load of the control word with the control toggle at 1, the ring reset
+synchronizer resolving one edge late and the word forced mixed or unknown;
+``rst_n`` alone 0.1 ns before the byte-2 edge of a FRONT_DESC read (and of
+SATURATED in the third ECO's revision), with the reply's setup window
+modelled at 0.5 ns; and ``rst_n`` alone while a SNAPSHOT write is pending,
+in 22 trials. It runs on the five revisions before the mend, where every
+case must fail on the check named for its fault, and on the five mended
+copies, where every case must pass, and its test swaps the two. Sign-off's
+crossing check holds the reasons of section 7 at every level.
+

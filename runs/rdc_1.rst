@@ -127,8 +127,8 @@ split of the four flops over clusters 01, 03 and 31 was tried, and the table
 holds the least bad. The edit reports the misses as failures, so
 ``make eco-layout-tda_100_eco3_rdc`` fails, and the level is not signed off.
 
-4. Sign-off of the mended base
-==============================
+4. Sign-offs of the mended levels
+=================================
 
 ``signoff run signoff/tda.toml -j 6`` ran four times on the mended base:
 
@@ -166,6 +166,34 @@ The survivor is mutant 12, as in every run. ``make handoff handoff-check
 REV=base`` then built the base's views from the mended layout: each
 corner's timing model agreed with the routed block within 5.2 ps, and the
 port slack of the delivered views within 4.3 ps of sign-off's.
+
+``signoff run signoff/tda_100.toml --record -j 6`` on the metal-only mend
+of revision B (final DEF f79375f7c05c3b41) gave ``SIGNOFF PASS tda_100: 30
+passed; not applicable: rebuilt, levels, faults, record`` (DRC 2,731 s).
+The ``frozen`` check held every cell of revision B in place, fill included,
+with the four spare flops as new clock sinks.
+
+=============================== ============ ============
+Figure                          Before (1.2) Mended
+=============================== ============ ============
+Setup slack, func, ss (ns)      0.317        0.317
+Setup slack, shift, ss (ns)     5.981        5.981
+Hold slack, worst (ns)          0.084        0.084
+Port register skew, clk (ns)    0.039        0.039
+Static drop                     0.49%        0.49%
+Power, workload (mW)            143.8        143.6
+Synthesized cells               32,228       32,304
+Routed cells                    46,357       46,357
+Cells added, moved                           0, 0
+Nets rerouted (sign-off)                     75
+Mutants, all / control          29/30, 19/20 29/30, 19/20
+Coverage, lines / branches      99.68/98.24  99.69/98.26
+DRC, router violations          0, 0         0, 0
+=============================== ============ ============
+
+The survivors are mutants 12 and 100. ``make handoff handoff-check
+REV=tda_100`` built the grade's views from the mended layout: model within
+5.3 ps of the routed block at every corner, port slack within 4.8 ps.
 
 5. Own checks
 =============
