@@ -191,7 +191,15 @@ Coverage, lines / branches      99.68/98.24  99.69/98.26
 DRC, router violations          0, 0         0, 0
 =============================== ============ ============
 
-The survivors are mutants 12 and 100. ``make handoff handoff-check
+``signoff run signoff/tda_eco1.toml --record -j 6`` on the mended ECO 1
+(final DEF 3074bbb188e505eb) gave ``SIGNOFF PASS tda_eco1: 30 passed; not
+applicable: rebuilt, levels, faults, record`` (DRC 2,796 s): setup +1.759
+ns, shift +8.534 ns, hold +0.098 ns, port skew 0.064 ns, drop 0.44%, 44,880
+routed cells (30,704 synthesized), mutants 29 of 30 and 20 of 20 in control.
+The sign-off of the mended ECO 2 was started at the end of this work and
+has no result here.
+
+The survivors at ``tda_100`` are mutants 12 and 100. ``make handoff handoff-check
 REV=tda_100`` built the grade's views from the mended layout: model within
 5.3 ps of the routed block at every corner, port slack within 4.8 ps.
 

@@ -64,21 +64,21 @@ tda_eco1,bench_fill_close_latency_cycles,986
 tda_eco1,bench_fill_event_cycles,1757
 tda_eco1,bench_lanes,2
 tda_eco1,bench_line_event_cycles,1757
-tda_eco1,cell_area_um2,489471
+tda_eco1,cell_area_um2,489717
 tda_eco1,close_latency,145
 tda_eco1,core_area_um2,8.09858e+06
 tda_eco1,die_area_um2,8.21854e+06
-tda_eco1,excepted_endpoints,7542
+tda_eco1,excepted_endpoints,7166
 tda_eco1,exceptions,16
 tda_eco1,hold_slack_ns,0.098337
 tda_eco1,line_event_cycles,1757
 tda_eco1,max_delays_ns,32.5
 tda_eco1,period_ns,12.5
-tda_eco1,power_mw,125.888
-tda_eco1,setup_slack_ns,1.75889
-tda_eco1,synth_cells,30592
-tda_eco1,timed_endpoints,40340
-tda_eco1,wire_length_um,2.32516e+06
+tda_eco1,power_mw,125.754
+tda_eco1,setup_slack_ns,1.7589
+tda_eco1,synth_cells,30704
+tda_eco1,timed_endpoints,39980
+tda_eco1,wire_length_um,2.3301e+06
 tda_eco2,bench_close_latency_cycles,145
 tda_eco2,bench_fill_close_latency_cycles,986
 tda_eco2,bench_fill_event_cycles,1757

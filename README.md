@@ -11,7 +11,10 @@ to nearest, and `tda_eco2` adds to it an event ready that falls at six of eight
 queue entries. A speed grade, `tda_100`, has `tda_eco2`'s function with `clk`
 at 100 MHz in the same outline, laid out anew from synthesis. Its revision B
 carries 32 clusters of spare cells, and ECO 3 (`tda_100_eco3`), a metal-only
-change on them, adds the ring register SATURATED and VERSION 0x0101.
+change on them, adds the ring register SATURATED and VERSION 0x0101. Every
+delivered level carries a mend of two reset-domain crossings between `clk`
+and `ring_clk`, made as the last edit of its revision's routed layout
+(specification, section 18).
 
 ![Routed layout](doc/images/routed.png)
 
@@ -21,48 +24,56 @@ design review are in `doc/`.
 ## 1. Targets and results
 
 The table below sets each target of the specification against the measured
-result. Every column comes from release run 3, the `make signoff` of release
-1.2 on clean clones of commit f2ada75 (`runs/release_3.rst`), unless the row
-names another run. The base and the first two ECO revisions share the outline,
-the SRAM placement, the clock tree and the grid. `tda_100` keeps the outline,
-pins, macros and grid, with its own cells and clock tree, and `tda_100_eco3`
-keeps every cell of revision B.
+result. Each level is the mend of the reset-domain crossings on its revision's
+layout. The `tda` and `tda_100` columns come from the sign-offs of the mended
+levels at commit d61c02a (runs `rdc_signoff_tda` and `rdc_signoff_tda_100`,
+`runs/rdc_1.rst`), and the `tda_eco1` column from that of
+`rdc_signoff_tda_eco1` at commit a37a512. `tda_eco2` and `tda_100_eco3` have
+no sign-off of their mended levels yet, so their columns give the figures of
+release run 3 (`runs/release_3.rst`) for their layouts before the mend, marked
+(1.2), and the mend's edit where it changes a row. The base and the first two
+ECO revisions share the outline, the SRAM placement, the clock tree and the
+grid. `tda_100` keeps the outline, pins, macros and grid, with its own cells
+and clock tree, and its two levels keep every cell of revision B.
 
 | Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` (rev. B) | `tda_100_eco3` |
 |---|---|---|---|---|---|---|
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.316 ns |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.537 ns | +8.537 ns | +8.537 ns | +5.981 ns | +5.766 ns |
-| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.084 ns |
+| Sign-off of the mended level |  | `SIGNOFF PASS` (`rdc_signoff_tda`) | `SIGNOFF PASS` (`rdc_signoff_tda_eco1`) | not run yet | `SIGNOFF PASS` (`rdc_signoff_tda_100`) | not run: the edit misses the slew limit |
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns (1.2) | +0.317 ns | +0.316 ns (1.2) |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.534 ns | +8.534 ns | +8.537 ns (1.2) | +5.981 ns | +5.766 ns (1.2) |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns (1.2) | +0.084 ns | +0.084 ns (1.2) |
 | Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 | 145 |
 | One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 | 1,757 |
 | Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 | 2 |
-| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | met, 0.040 ns |
-| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met | met |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | 0.49% |
-| Power, workload at tt (estimate, SRAMs typical) | none | 125.9 mW | 125.9 mW | 125.9 mW | 143.8 mW | 143.8 mW |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns (1.2) | met, 0.039 ns | met, 0.040 ns (1.2) |
+| Slew, capacitance, fanout | Liberty and SDC | met | met | met (1.2) | met | slew over 0.5 ns at 22 pins, 0.81 ns at most (the mend's edit) |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% (1.2) | 0.49% | 0.49% (1.2) |
+| Power, workload at tt (estimate, SRAMs typical) | none | 125.7 mW | 125.8 mW | 125.9 mW (1.2) | 143.6 mW | 143.8 mW (1.2) |
 | Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same | same |
 | Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged | unchanged |
-| Placed cells (estimate 34,000) | estimate | 44,774 (30,688 synthesized) | 44,848 | 44,904 | 46,357 with 512 spare and tie cells (32,228 synthesized) | 46,357 |
-| ECO disturbance | 150 added, 300 moved | | 142 added, 0 moved | 56 added, 0 moved | | 0 added, 0 moved, 31 spares used |
-| SRAM placement, clock tree, grid | frozen | | unchanged | unchanged | new tree, same macros and grid | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) |
-| Equivalence with the RTL | proved | proved (routed netlist) | proved (patched RTL) | proved (patched RTL) | proved (routed netlist) | proved (patched RTL) |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
-| Metal density, the kit's density deck | at most 60% a layer | 11.3% to 32.3% (density run 1) | same | same | passed in sign-off's DRC check | passed in sign-off's DRC check |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 19 of 20 (20 of 20 in other runs) | 29 of 30, 19 of 20 (20 of 20 in other runs) | 29 of 30, 19 of 20 (20 of 20 in release run 2) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 with mutant 100 set aside by a rule, without proof |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.23% branches | 99.68%, 98.23% | 99.68%, 98.23% | 99.68%, 98.24% | 99.69%, 98.26% |
+| Placed cells (estimate 34,000) | estimate | 44,809 (30,277 synthesized) | 44,880 (30,704 synthesized) | 44,934 | 46,357 with 512 spare and tie cells (32,304 synthesized) | 46,357 |
+| ECO disturbance | 150 added, 300 moved | mend: 71 added, 36 removed, 0 moved | ECO 1: 142 added, 0 moved; mend: 68 added, 0 moved | ECO 2: 56 added, 0 moved; mend: 66 added, 0 moved | mend: 0 added, 0 moved, 12 spares used | ECO 3: 0 added, 0 moved, 31 spares; mend: 0 added, 0 moved, 11 spares |
+| SRAM placement, clock tree, grid | frozen | unchanged, 4 new sinks | unchanged, 4 new sinks | unchanged, 4 new sinks | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) | unchanged, 8 new sinks; base layers, met5 and via4 unchanged (mask compare) |
+| Equivalence with the RTL | proved | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) |
+| DRC, LVS, antennas, router | clean | clean | clean | clean (1.2) | clean | clean (1.2) |
+| Metal density, the kit's density deck | at most 60% a layer | passed in sign-off's DRC check | passed in sign-off's DRC check | passed (1.2) | passed in sign-off's DRC check | passed (1.2) |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 (1.2) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 with mutant 100 set aside by a rule, without proof (1.2) |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.25% branches | 99.68%, 98.25% | 99.68%, 98.23% (1.2) | 99.69%, 98.26% | 99.69%, 98.26% (1.2) |
 
 ## 2. Status
 
-Release 1.2 is commit f2ada75. Its `make signoff` under the release bars,
-on clean clones of that commit in two parts (release run 3,
-`runs/release_3.rst`), gave `SIGNOFF PASS` at `tda`, `tda_eco1`, `tda_eco2`,
-`tda_100` (revision B) and `tda_100_eco3`, passed every own check, the mask
-compare among them, and built the hand-off views of the base, `tda_eco2`,
-`tda_100` and `tda_100_eco3`. The figures above are that run's. The RTL is
-frozen at commit 495a295 and the outline with it (commit 01f4531); the two
-ECOs, the speed grade and ECO 3 are patches in `eco/` on that RTL.
-`signoff/pending` is empty. Later commits change only this README and the
-run records.
+Release 1.2 (commit f2ada75) is the last release, and it carries both faults
+that the mend removes: a ring reset could pass a mixed control word to the clk
+domain, and a clk reset could change the snapshot copies under a ring read
+(design review R34 and R35). The mend is a patch on every revision's RTL
+(`eco/rdc`, `eco/rdc_eco3`) and the last edit of each revision's routed
+layout, so the layouts of release 1.2 rebuild bit for bit beneath it. The
+mended `tda`, `tda_eco1` and `tda_100` pass sign-off, the mended `tda_eco2`
+has passed its own checks but has not been signed off, and the mended
+`tda_100_eco3` misses the slew limit, so the mend is not yet signed off at
+every level and no release carries it. These sign-offs ran with `--record`,
+which renewed the figures that the mend moves in `runs/signoff.csv`, and
+without the release bars. `signoff/pending` lists what is open.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -74,8 +85,9 @@ Closed:
 - Constraints of both modes, synthesis and equivalence, the L floorplan with
   macro, pin and grid scripts, scan stitched by clock branch, clock trees,
   routing, fill and GDS, rebuilt bit for bit from a clean checkout
-  (`runs/rebuild_1.rst`). The cells that the layout adds are listed by step
-  in `runs/layout_cells_1.rst`.
+  (`runs/rebuild_1.rst`), and again on a new machine in this work. The
+  cells that the layout adds are listed by step in
+  `runs/layout_cells_1.rst`.
 - ECO 1 and ECO 2 as scripted edits of the routed database, each proved equal
   to its patched RTL (`runs/eco_1.rst`, `runs/eco_2.rst`).
 - The speed grade, a patched copy of `tda_eco2` laid out on the same
@@ -86,71 +98,105 @@ Closed:
   250 um from one, fixed before legalization, and held to the plan by
   `make check-spares` and its test (specification, section 16). Its clock
   tree is given inverters and buffers, which took the mean clk insertion at
-  ss from 4.41 to 2.89 ns and register skew from 0.233 to 0.161 ns; the tree
-  builder had kept revision A's tree to the clock buffer family
-  (`runs/grade_4.rst`). The base still rebuilds bit for bit (final DEF
-  ee4daa43cc1e406f).
+  ss from 4.41 to 2.89 ns and register skew from 0.233 to 0.161 ns
+  (`runs/grade_4.rst`).
 - ECO 3 as a metal-only edit of revision B (`runs/eco_3.rst`): 20 gates, 4
   flops and 7 buffers bound to 31 spares, no cell added, removed, resized or
-  moved, the new flops on ungated clk leaves and the shortest chains
-  (1,022 x6 and 1,021), proved equal to the patched RTL, and
-  `make mask-compare` finds every layer below mcon, met5, via4 and the
-  grid's special wiring unchanged. Its bench run `test=saturated` checks
-  SATURATED per view against the headers of each snapshot's descriptors,
-  small closes, resets, a disable and VERSION, and fails on the grade's RTL
-  and on ten broken copies of the ECO RTL. The review findings R28 to R33
-  are in the design review.
-- Hand-off views of the base, `tda_eco2`, `tda_100` and `tda_100_eco3`
-  (`make handoff`, not committed). In release run 3 each corner's timing
-  model agreed with the routed block at that corner within 5.3 ps, and the
-  port slack of the delivered views alone was within 5.2 ps of sign-off's
-  (integration notes, sections 8.2, 8.4 and 10).
+  moved, proved equal to the patched RTL, and `make mask-compare` finds
+  every layer below mcon, met5, via4 and the grid's special wiring
+  unchanged. Its bench run `test=saturated` checks SATURATED per view and
+  fails on the grade's RTL and on ten broken copies of the ECO RTL (review
+  findings R28 to R33).
+- The mend of the reset-domain crossings (`runs/rdc_1.rst`). The control
+  request takes a third clk stage, the snapshot copies lose the clk reset,
+  and the ring clears SNAPSHOT bit 0 from a synchronized copy of the clk
+  side's armed flag and completes a snapshot from a third acknowledge stage.
+  `make reset-crossing` forces what a two-state simulation cannot show (a
+  late synchronizer with a mixed control word, `rst_n` at byte 2 of a
+  counter read, `rst_n` with a snapshot pending): every case fails on the
+  five revisions before the mend and passes on the five mended copies, and
+  its test swaps the two. On the base, ECO 1 and ECO 2 the mend is a
+  functional edit of 66 to 71 cells with 4 new flops and 0 cells moved, and
+  each edit passes the chain trace, the frozen SRAM and grid check, scan
+  shift, the four-state reset simulation and equivalence with its mended
+  RTL. On revision B it is a metal-only edit on 12 spares and 3 ties, with no
+  cell added or moved.
+- The interface specification states what a careful reader had to guess:
+  the pix_sol that starts counting, errors past a missing pix_sol, the free
+  codes around an irregular line, when N meets MIN_COUNT, the crossing of
+  CONTROL and MIN_COUNT writes, the 514 cycles of a clear, the unnamed
+  register bits, events while a view is off, and a status read when `rst_n`
+  falls.
+- Hand-off views (`make handoff`, not committed), built from the mended
+  layouts. For the base each corner's timing model agreed with the routed
+  block within 5.2 ps, and the port slack of the delivered views alone was
+  within 4.3 ps of sign-off's; for `tda_100`, within 5.3 and 4.8 ps
+  (integration notes, sections 8.2, 8.4 and 10). The views of `tda_eco2`
+  and `tda_100_eco3` wait for their levels' sign-off.
 - The first cycle after a view's bank clear ends (review R27): `make
   clear-end` shows that no event is taken there in the base, `tda_eco2` and
   `tda_100`, and fails on a queue that takes it. `test=late_segmenter`
   covers a late segmenter at a `clk` reset or a bank clear.
 
 Open and limits:
+- The mended `tda_eco2` has no sign-off yet. Its edit (66 cells added, 36
+  removed, 0 moved) passed the chain trace, the frozen SRAM and grid check,
+  scan shift, the four-state reset simulation and equivalence with its
+  mended RTL, and its own extraction gives setup +0.539 ns and hold
+  +0.092 ns.
+- The mended `tda_100_eco3` misses the slew limit. The mend needs four
+  spare flops beside the ring and status logic, where revision B's plan has
+  four and ECO 3 holds two, so the control request and the acknowledge stage
+  take a cluster 200 um east, and their routes, driven by size-1 spares with
+  no free `buf_8` within 450 um, reach 0.81 ns of slew at ss on 22 pins
+  (limit 0.5). The edit keeps every cell of revision B. Meeting the limit
+  needs buffers that only a base-layer edit can add (specification,
+  section 18.2). Every split of the four flops over the free clusters was
+  tried; a base-layer edit of that level was not.
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
   every corner with a 10% derate, so every SRAM slack is an estimate, and the
   SRAMs' power is the specification's 5 mW each plus what their view states.
 - Density at block level is only the kit's density deck, in sign-off's DRC
   check since commit 320a1b9. It bounds each layer's metal over the whole
   block and has no minimum and no windows, which are for the chip's check
-  (integration notes, section 7, and `runs/density_1.rst`). The whole
-  sign-offs of release run 3 passed it at all five levels.
+  (integration notes, section 7, and `runs/density_1.rst`).
 - Mutant 12 (the descriptor clock gate's test enable held on) survives in
   every revision, because it changes only power and no port can tell it
   apart. Mutant 100, in the divider's digit selection, is equivalent by
   reasoning (specification, verification section), but sign-off proves it
-  only in runs that get enough CPU time (`runs/mutants_1.rst`). In release
-  run 3 it survived at `tda`, `tda_eco1`, `tda_eco2` and `tda_100` (19 of 20
-  in control logic). At `tda_100_eco3` sign-off set it aside by a rule of
-  its own, without proof, and drew another, so that level's 20 of 20 rests
-  on the rule, as the grade's did in recheck run 2. The rule's stated reason
-  (a RAM's idle pins, unused reads, word order or scan mode) does not fit a
-  divider condition, and why it takes the mutant at some runs alone was not
-  found (`runs/recheck_2.rst`).
-- The first two ECOs add no register. ECO 3 ran the path for new flops for
-  the first time, on spare flops; the path that creates new flops (ECO 1 and
-  2's script) ran only on a variant outside the project.
+  only in runs that get enough CPU time (`runs/mutants_1.rst`); in release
+  run 3 it survived at four levels, and at `tda_100_eco3` sign-off set it
+  aside by a rule of its own, without proof (`runs/recheck_2.rst`). In this
+  work's sign-offs it did not survive at the mended base and `tda_eco1` (20
+  of 20 in control) and survived at the mended `tda_100` (19 of 20).
+- The mend's edit of the base found and fixed four faults of the ECO
+  script's path for new flops, which no earlier ECO had run
+  (`runs/rdc_1.rst`). Its clk stage still joins chain 2 because the chains
+  must stay within one flop of each other.
+- A snapshot that the clk domain takes shortly before `rst_n` falls can
+  complete at the ring and have bit 0 cleared one or two ring_clk cycles
+  later, and it is not taken again, so the controller writes SNAPSHOT again
+  (interface specification, section 5.2). The reset-crossing bench models
+  the reply's setup window with a 0.5 ns estimate, exercises one clock
+  phase, and leaves the acknowledge synchronizers' late resolution out.
 - ECO 3's front flags sit in a cluster 230 um from `tda_status`, because the
-  status clusters hold one `buf_8` each. After it the free buffers nearest
-  the status logic are two clusters away, so a further change there would
-  meet the same limit (specification, section 17.3).
+  status clusters hold one `buf_8` each (specification, section 17.3).
 - The ECO bench's new run brings the bench to 12 runs, sign-off's limit, and
-  the twelve took 45 s in Verilator in release run 3 (about 51 s before),
-  over the 40 s that the bench's settings give per run set. Not covered by it: a descriptor counted at the
-  snapshot's own edge, both flags set in one snapshot, and a small close with
-  N between 1 and MIN_COUNT - 1.
+  the twelve took 45 s in Verilator in release run 3, over the 40 s that the
+  bench's settings give per run set. Not covered by it: a descriptor counted
+  at the snapshot's own edge, both flags set in one snapshot, and a small
+  close with N between 1 and MIN_COUNT - 1.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
 - CI (`.ci/run`, `make ci`) passed in 745 s on a clean clone of commit
-  52825e0 with an empty `HOME`, within its aim of 20 minutes. Sign-off's
-  bench, mutant and coverage checks are its longest path. The CI service
-  reported 782 to 1,631 s for earlier commits, and 799 s for commit d6bf4b5.
+  52825e0 with an empty `HOME`, and the CI service passed commit d468818 in
+  817 s. The mend adds `make reset-crossing` and the mended copies to it;
+  no clean-clone run of this work's commits was made here, because every
+  sign-off must run alone on this machine.
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
-  make and copy and patch the checkout again.
+  make and copy and patch the checkout again. A whole sign-off at -j 6 must
+  run alone: a make target that remakes an ECO copy while a sign-off reads
+  it can break that sign-off.
 
 ## 3. Use
 
@@ -166,6 +212,7 @@ make targets are the following.
 | `make test` | Builds the testbench and runs every bench run (the project's test command) |
 | `make saturation` | Saturates N, a pair count and 16-bit bins over 1,030 lines, against the model |
 | `make clear-end` | The reset run with a probe in each event queue at the end of a bank clear, in three revisions, and on a queue that takes the event there |
+| `make reset-crossing` | The directed bench of the reset-domain crossings on the five revisions before the mend, where each case must fail, and on the five mended copies, where each must pass |
 | `make synth` | Synthesizes the flat netlist into `build/tda/synth/` |
 | `make equivalence` | Proves the synthesized netlist equal to the RTL |
 | `make equivalence-final` | Proves the routed netlist equal to the RTL |
@@ -173,13 +220,14 @@ make targets are the following.
 | `make flow-check`, `make check-placed` | Hold the placed layout to the floorplan, scan and constraint targets |
 | `make flow-final` | Clock trees, routing, fill and GDS of the base |
 | `make checks` | Scan shift simulation, four-state reset simulation, ECO room figures, each with its failing test |
-| `make eco-src`, `make eco-test` | Patched copies of both ECO revisions under `build/eco/`, and their benches on RTL |
-| `make eco-layout` | Each ECO as a scripted edit of the routed database before it |
+| `make eco-src`, `make eco-test` | Patched copies of the ECO revisions, the grade and the mended levels (`*_rdc`) under `build/eco/`, and their benches on RTL |
+| `make eco-layout` | Each ECO as a scripted edit of the routed database before it, and the mend on the base, ECO 1 and ECO 2 (`eco-layout-tda_rdc` and so on) |
 | `make eco-checks`, `make eco-equivalence` | Chain trace, frozen SRAM and grid check, scan and reset simulations, and equivalence of each ECO netlist with its patched RTL |
 | `make grade-layout`, `make grade-checks`, `make grade-early` | The speed grade's synthesis and layout in its patched copy, its own checks, and the early sign-off of its placement |
 | `make check-spares`, `make check-spares-test`, `make grade-spares` | The placed or routed layout against its spare plan, the check's own test, and both on the placed grade |
 | `make eco-layout-tda_100_eco3`, `make eco-checks-tda_100_eco3`, `make eco-equivalence-tda_100_eco3` | ECO 3 as a metal-only edit of revision B, its chain, scan, reset and stop checks, and its equivalence with the patched RTL |
-| `make mask-compare`, `make mask-compare-test` | Revision B's and ECO 3's GDS and grid compared on the layers a metal-only change must keep, and the compare's own test |
+| `make eco-layout-tda_100_rdc`, `make eco-layout-tda_100_eco3_rdc` | The mend as a metal-only edit of revision B and of ECO 3 |
+| `make mask-compare`, `make mask-compare-levels`, `make mask-compare-test` | Revision B's GDS and grid compared with ECO 3's, and with both mended grade levels', on the layers a metal-only change must keep, and the compare's own test |
 | `make handoff REV=base`, `REV=tda_eco2`, `REV=tda_100` or `REV=tda_100_eco3`, `make handoff-check` | Hand-off views in `build/handoff/REV/`, the timing model check and the port slack check of the delivered views |
 | `make model` | The Murphi models of the event link and the bank pipeline (outside CI) |
 | `make signoff` | From a clean checkout: the base, both ECOs, the grade's revision B, ECO 3, the sign-off of each level, the own checks and the hand-off views |
