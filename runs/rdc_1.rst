@@ -26,6 +26,12 @@ stage on the ack. Every delivered level is the mend on the layout of its
 revision, made last, so the layouts of the base, ECO 1, ECO 2, revision B
 and ECO 3 stay as released and rebuild bit for bit.
 
+On a new machine the five released layouts were first rebuilt from the
+committed files with ``make flow-final eco-layout grade-layout
+eco-layout-tda_100_eco3`` and gave their final DEFs bit for bit
+(ee4daa43cc1e406f, 4a11176683e2d699, 0084eefdda476568, 2e182e62006f8fb5,
+4be81969a534551d).
+
 2. ECO runs on the 80 MHz revisions
 ===================================
 
@@ -234,6 +240,10 @@ reset give the previous copy (``1050``) or 0 from the fifth ring_clk edge.
 6. Open points
 ==============
 
+- The mended ``tda_100_eco3`` breaks the slew limit at 22 pins (section 3)
+  and is not signed off. A base-layer edit of that level, which could add
+  buffers, was not tried.
+- The mended ``tda_eco2`` passed its own checks and has no sign-off here.
 - A snapshot that the clk side takes shortly before ``rst_n`` falls can
   complete at the ring and have bit 0 cleared one or two ring_clk edges
   later, and it is not sent again (9 of the 22 trials). The controller must

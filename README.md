@@ -85,28 +85,17 @@ Closed:
 - Constraints of both modes, synthesis and equivalence, the L floorplan with
   macro, pin and grid scripts, scan stitched by clock branch, clock trees,
   routing, fill and GDS, rebuilt bit for bit from a clean checkout
-  (`runs/rebuild_1.rst`), and again on a new machine in this work. The
-  cells that the layout adds are listed by step in
+  (`runs/rebuild_1.rst`), and on a new machine before the mend
+  (`runs/rdc_1.rst`). The cells that the layout adds are listed by step in
   `runs/layout_cells_1.rst`.
 - ECO 1 and ECO 2 as scripted edits of the routed database, each proved equal
-  to its patched RTL (`runs/eco_1.rst`, `runs/eco_2.rst`).
-- The speed grade, a patched copy of `tda_eco2` laid out on the same
-  floorplan with the event queue's ready logic restructured (design review
-  R27, `runs/grade_1.rst` to `runs/grade_3.rst`).
-- Revision B of the grade: 32 spare clusters of 15 cells and a tie, sited
-  at the units that late changes touch and so that no register lies over
-  250 um from one, fixed before legalization, and held to the plan by
-  `make check-spares` and its test (specification, section 16). Its clock
-  tree is given inverters and buffers, which took the mean clk insertion at
-  ss from 4.41 to 2.89 ns and register skew from 0.233 to 0.161 ns
-  (`runs/grade_4.rst`).
-- ECO 3 as a metal-only edit of revision B (`runs/eco_3.rst`): 20 gates, 4
-  flops and 7 buffers bound to 31 spares, no cell added, removed, resized or
-  moved, proved equal to the patched RTL, and `make mask-compare` finds
-  every layer below mcon, met5, via4 and the grid's special wiring
-  unchanged. Its bench run `test=saturated` checks SATURATED per view and
-  fails on the grade's RTL and on ten broken copies of the ECO RTL (review
-  findings R28 to R33).
+  to its patched RTL (`runs/eco_1.rst`, `runs/eco_2.rst`). The speed grade,
+  laid out from synthesis on the same floorplan (`runs/grade_1.rst` to
+  `runs/grade_4.rst`), and its revision B with 32 spare clusters held to
+  their plan by `make check-spares` (specification, section 16). ECO 3 as a
+  metal-only edit of revision B on 31 spares (`runs/eco_3.rst`), with
+  `make mask-compare` and the bench run `test=saturated` (review findings
+  R28 to R33).
 - The mend of the reset-domain crossings (`runs/rdc_1.rst`). The control
   request takes a third clk stage, the snapshot copies lose the clk reset,
   and the ring clears SNAPSHOT bit 0 from a synchronized copy of the clk
