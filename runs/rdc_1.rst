@@ -202,8 +202,11 @@ DRC, router violations          0, 0         0, 0
 applicable: rebuilt, levels, faults, record`` (DRC 2,796 s): setup +1.759
 ns, shift +8.534 ns, hold +0.098 ns, port skew 0.064 ns, drop 0.44%, 44,880
 routed cells (30,704 synthesized), mutants 29 of 30 and 20 of 20 in control.
-The sign-off of the mended ECO 2 was started at the end of this work and
-has no result here.
+``signoff run signoff/tda_eco2.toml --record -j 6`` on the mended ECO 2
+(final DEF de3eaa182c7a90c0) gave ``SIGNOFF PASS tda_eco2: 30 passed; not
+applicable: rebuilt, levels, faults, record`` (DRC 2,187 s): setup +0.705
+ns, shift +8.534 ns, hold +0.098 ns, port skew 0.064 ns, drop 0.44%, 44,934
+routed cells (30,948 synthesized), mutants 29 of 30 and 20 of 20 in control.
 
 The survivors at ``tda_100`` are mutants 12 and 100. ``make handoff handoff-check
 REV=tda_100`` built the grade's views from the mended layout: model within
@@ -243,7 +246,8 @@ reset give the previous copy (``1050``) or 0 from the fifth ring_clk edge.
 - The mended ``tda_100_eco3`` breaks the slew limit at 22 pins (section 3)
   and is not signed off. A base-layer edit of that level, which could add
   buffers, was not tried.
-- The mended ``tda_eco2`` passed its own checks and has no sign-off here.
+- The hand-off views of ``tda_eco2`` and ``tda_100_eco3`` were not rebuilt
+  from the mended layouts.
 - A snapshot that the clk side takes shortly before ``rst_n`` falls can
   complete at the ring and have bit 0 cleared one or two ring_clk edges
   later, and it is not sent again (9 of the 22 trials). The controller must

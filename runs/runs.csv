@@ -72,3 +72,4 @@ rdc_metal_1,2026-12-25,08a2602,ECO,0.302,0.000,0.095,,0,,"metal-only mend on rev
 rdc_signoff_tda_100,2026-12-25,d61c02a,sign-off,0.317,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the metal-only mend of revision B (f79375f7c05c3b41): SIGNOFF PASS 30 checks, DRC 2,731 s; 0 cells added or moved, frozen base layers; mutants 29/30, control 19/20 (survivor 100); hand-off of tda_100 within 5.3 ps (model) and 4.8 ps (port slack)"
 rdc_signoff_tda_eco1,2026-12-25,a37a512,sign-off,1.759,0.000,0.098,0,0,489717.2,"signoff run --record -j 6 on the mended ECO 1 (3074bbb188e505eb): SIGNOFF PASS 30 checks, DRC 2,796 s; 68 added, 36 removed, 0 moved; mutants 29/30, control 20/20"
 rebuild_2,2026-12-25,d468818,layout,,,,,,,"new machine: make flow-final eco-layout grade-layout eco-layout-tda_100_eco3 from the committed files rebuilt the five released final DEFs bit for bit (ee4daa43cc1e406f, 4a11176683e2d699, 0084eefdda476568, 2e182e62006f8fb5, 4be81969a534551d)"
+rdc_signoff_tda_eco2,2026-12-25,ec1b2b3,sign-off,0.705,0.000,0.098,0,0,490030.0,"signoff run --record -j 6 on the mended ECO 2 (de3eaa182c7a90c0): SIGNOFF PASS 30 checks, DRC 2,187 s; 66 added, 36 removed, 0 moved; mutants 29/30, control 20/20"

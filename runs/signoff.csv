@@ -84,18 +84,18 @@ tda_eco2,bench_fill_close_latency_cycles,986
 tda_eco2,bench_fill_event_cycles,1757
 tda_eco2,bench_lanes,2
 tda_eco2,bench_line_event_cycles,1757
-tda_eco2,cell_area_um2,489801
+tda_eco2,cell_area_um2,490030
 tda_eco2,close_latency,145
 tda_eco2,core_area_um2,8.09858e+06
 tda_eco2,die_area_um2,8.21854e+06
-tda_eco2,excepted_endpoints,7542
+tda_eco2,excepted_endpoints,7166
 tda_eco2,exceptions,16
 tda_eco2,hold_slack_ns,0.098337
 tda_eco2,line_event_cycles,1757
 tda_eco2,max_delays_ns,32.5
 tda_eco2,period_ns,12.5
-tda_eco2,power_mw,125.911
-tda_eco2,setup_slack_ns,0.705468
-tda_eco2,synth_cells,30481
-tda_eco2,timed_endpoints,40340
-tda_eco2,wire_length_um,2.32739e+06
+tda_eco2,power_mw,125.776
+tda_eco2,setup_slack_ns,0.705297
+tda_eco2,synth_cells,30948
+tda_eco2,timed_endpoints,39980
+tda_eco2,wire_length_um,2.33125e+06
