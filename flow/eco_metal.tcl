@@ -217,6 +217,12 @@ set eco::touched {}
 set eco::long_net     [expr {$::env(ECO_LONG_NET) * $dbu}]
 set eco::buffer_reach [expr {$::env(ECO_BUFFER_REACH) * $dbu}]
 eco::read_chains $::env(ECO_CHAINS)
+lassign [eco::release_cells $block] orphans removed_nets
+if {$eco::released ne ""} {
+  note "Released spares of the start: [lmap inst $eco::released {$inst getName}]"
+  note "  nets removed with them: [llength $removed_nets]; loads left for the table to drive: [lmap iterm $orphans {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]"
+}
 eco::make_outputs $block $prefix
 eco::wire_inputs
 
@@ -324,6 +330,17 @@ foreach item $eco::items {
   note "  enable  [$enable getName], as [$enable_from getName]"
   note "  chain   $chain at position $position after $from, hops of [format %.1f $hops] um in all"
 }
+if {$eco::by_link} {
+  dict for {clock_port chains} $port_chains {
+    foreach move [eco::transfer_flops $block $chains] {
+      lassign $move name scan_input successor old_successor from to cost hop
+      note [format "Moved %s from chain %d to chain %d, %.1f um of scan wire added, longest new hop %.1f um" \
+        $name $from $to $cost $hop]
+      lappend scan_inputs $scan_input
+      lappend successors $successor $old_successor
+    }
+  }
+}
 note "Chain lengths after: [lmap chain [lsort -integer [array names eco::chains]] {llength $eco::chains($chain)}]"
 dict for {clock_port chains} $port_chains {
   set lengths [lmap chain $chains {llength $eco::chains($chain)}]
@@ -341,6 +358,11 @@ set moved [eco::move_loads]
 foreach entry $moved {
   lassign $entry source target iterm
   note "Moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from $source to $target"
+}
+
+# Each load that a released cell drove is driven again
+foreach iterm [eco::undriven $orphans] {
+  fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName], a load of a released spare, has no driver"
 }
 
 # Pins held high, spread over the tie cells of the nearest clusters

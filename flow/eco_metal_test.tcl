@@ -163,5 +163,60 @@ expect "every held pin is on a tie, none over its fanout ([dict values $counts])
   [expr {[dict size $tie_of] > 0 && [tcl::mathfunc::max {*}[dict values $counts]] <= 72
          && [lsort -unique [lmap {iterm tie} $tie_of {string match test_spare_*_high [[$iterm getNet] getName]}]] eq 1}]
 
+# -----------------------------------------------------------------------------
+# Released spares
+# -----------------------------------------------------------------------------
+
+set eco::free [eco::free_spares $block]
+set logic_cell [eco::register_inst u_ring.snapshot_pending]
+expect "a release of a cell that is no spare stops the edit" \
+  [expr {[catch {eco::release [list [$logic_cell getName]]} message] && [string match *FLW-0960* $message]}]
+puts "  $message"
+set bound [lindex [dict get $eco::free inv_1] 0]
+expect "a release of a free spare stops the edit" \
+  [expr {[catch {eco::release [list [$bound getName]]} message] && [string match *FLW-0959* $message]}]
+puts "  $message"
+
+# A free inverter bound between a register and another spare's input, as an
+# earlier change would leave it, then released: the load comes back to the
+# table without a driver, and the inverter is free again
+set load [lindex [dict get $eco::free nand2_1] 0]
+$bound setDoNotTouch 0
+eco::rewire [$bound findITerm A] [[$logic_cell findITerm Q] getNet]
+set bound_net [odb::dbNet_create $block test_bound]
+[$bound findITerm Y] connect $bound_net
+eco::rewire [$load findITerm A] $bound_net
+set eco::free [eco::free_spares $block]
+set eco::released {}
+eco::release [list [$bound getName]]
+lassign [eco::release_cells $block] orphans removed
+expect "a released spare's load is returned" [expr {$orphans eq [list [$load findITerm A]]}]
+expect "the returned load has no driver until the table drives it" \
+  [expr {[eco::undriven $orphans] eq $orphans}]
+expect "the released spare is free again" [expr {$bound in [dict get [eco::free_spares $block] inv_1]}]
+expect "its output net keeps only the returned load" \
+  [expr {[$block findNet test_bound] ne "NULL" && [[$block findNet test_bound] getITermCount] == 1}]
+eco::rewire [$load findITerm A] [[$logic_cell findITerm Q] getNet]
+expect "a driven load passes" [expr {[eco::undriven $orphans] eq ""}]
+
+# -----------------------------------------------------------------------------
+# Chain balance by moving flops
+# -----------------------------------------------------------------------------
+
+eco::read_chains $::env(ECO_CHAINS)
+set pair [lrange [lsort -integer [array names eco::chains]] 0 1]
+lassign $pair long short
+foreach round {1 2} {
+  lassign [eco::best_move $block $short $long] hop cost position index
+  eco::move_flop $block $short $position $long $index
+}
+set before [lmap chain $pair {llength $eco::chains($chain)}]
+expect "two moves leave chains $pair unbalanced ($before)" \
+  [expr {abs([lindex $before 0] - [lindex $before 1]) > 1}]
+set moves [eco::transfer_flops $block $pair]
+set after [lmap chain $pair {llength $eco::chains($chain)}]
+expect "the transfer balances them again ($after, [llength $moves] moves)" \
+  [expr {abs([lindex $after 0] - [lindex $after 1]) <= 1 && [llength $moves] == 2}]
+
 puts "Metal-only ECO stops: $faults faults"
 exit [expr {$faults > 0}]

@@ -8,6 +8,8 @@ namespace eval eco {
   variable held     {}
   variable branches {}
   variable heads    {}
+  variable released {}
+  variable by_link  0
   variable nets
   variable places
   variable spare_of
@@ -119,6 +121,13 @@ proc eco::net {name kind args} {
       if {$found eq ""} {
         utl::error FLW 992 "No net of the database carries $name: [lindex $args 0]"
       }
+    }
+    named {
+      set net [[ord::get_db_block] findNet [lindex $args 0]]
+      if {$net eq "NULL"} {
+        utl::error FLW 961 "The database has no net [lindex $args 0] for $name"
+      }
+      set found [list $net]
     }
     default {
       utl::error FLW 993 "Unknown kind $kind of net $name"
@@ -238,6 +247,36 @@ proc eco::drive {register pin source} {
   lappend items [dict create name "$register/$pin" kind drive register $register pin $pin source $source]
 }
 
+# Bound spares of an earlier metal change that this one frees, since the
+# table builds their function again on other spares: they join the free
+# list at once, and leave the design before the edit (release_cells)
+proc eco::release {cells} {
+  variable released
+  variable free
+  set block [ord::get_db_block]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_\d+_\d+$} $name]} {
+      utl::error FLW 960 "$name is no spare cell, so it cannot be released"
+    }
+    set type [cell_type $inst]
+    if {[dict exists $free $type] && $inst in [dict get $free $type]} {
+      utl::error FLW 959 "$name is free already, so it cannot be released"
+    }
+    lappend released $inst
+    dict lappend free $type $inst
+  }
+}
+
+# New flops take the cheapest link on any chain of their clock, and the
+# chains are then brought back to within one flop of each other by handing
+# flops from the longest chains to the shortest (transfer_flops), for a
+# change whose flops lie where the shortest chains do not pass
+proc eco::chains_by_link {} {
+  variable by_link
+  set by_link 1
+}
+
 proc eco::item {name} {
   variable items
   foreach item $items {
@@ -315,6 +354,101 @@ proc eco::take_spare {type near {allowed {}} {reach {}}} {
   dict set free $type $rest
   $inst setDoNotTouch 0
   return $inst
+}
+
+# The released cells leave the design. A released flop leaves its scan
+# chain, and a released buffer or delay cell whose output still reaches
+# other cells hands them its input net. Every input then returns to the
+# cluster's tie net and every output is left open, as in a free spare, and
+# a net left with no pin is removed. The loads that the released outputs
+# still reach are returned: the table must drive each of them again.
+proc eco::release_cells {block} {
+  variable released
+  variable touched
+  foreach inst $released {
+    if {[$inst findITerm SCD] ne "NULL" && [chain_of [string map {\\ ""} [$inst getName]]] ne ""} {
+      leave_chain $inst
+    }
+  }
+  foreach inst $released {
+    if {[cell_type $inst] ni {buf_8 dlygate4sd3_1}} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $released} {
+        rewire $iterm $input
+      }
+    }
+  }
+  set orphans {}
+  set old_nets {}
+  foreach inst $released {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ni $released} {
+            lappend orphans $load
+          }
+        }
+      }
+    }
+  }
+  foreach inst $released {
+    regexp {^(spare_\d+)_} [$inst getName] -> cluster
+    set tie [$block findNet ${cluster}_low]
+    if {$tie eq "NULL"} {
+      utl::error FLW 958 "The spare cluster $cluster has no tie net ${cluster}_low"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend old_nets $net
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL"} {
+          set held [$net isDoNotTouch]
+          $net setDoNotTouch 0
+          $iterm disconnect
+          $net setDoNotTouch $held
+          lappend touched [$net getName]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        rewire $iterm $tie
+      }
+    }
+    # A cell that the table binds again keeps the mark that binding lifted
+    $inst setDoNotTouch $kept
+  }
+  set removed {}
+  foreach net [lsort -unique $old_nets] {
+    if {[$net getITermCount] == 0 && [llength [$net getBTerms]] == 0} {
+      lappend removed [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+  list $orphans $removed
+}
+
+# Pins among the given whose net has no driver
+proc eco::undriven {iterms} {
+  set found {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0} {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
 
 # -----------------------------------------------------------------------------
@@ -541,16 +675,25 @@ proc eco::move_loads {} {
 proc eco::tie_high {block prefix reach fanout} {
   variable held
   variable registers
+  variable spare_of
   set pins {}
   foreach entry $held {
     lassign $entry patterns pin
     foreach pattern $patterns {
-      set names [lsort -dictionary [array names registers $pattern]]
-      if {$names eq ""} {
+      # A table flop is named by its item
+      if {[info exists spare_of($pattern)]} {
+        set cells [list $pattern $spare_of($pattern)]
+      } else {
+        set cells {}
+        foreach name [lsort -dictionary [array names registers $pattern]] {
+          lappend cells $name $registers($name)
+        }
+      }
+      if {$cells eq ""} {
         utl::error FLW 965 "The database has no register $pattern to hold high"
       }
-      foreach name $names {
-        set iterm [$registers($name) findITerm $pin]
+      foreach {name cell} $cells {
+        set iterm [$cell findITerm $pin]
         if {$iterm eq "NULL"} {
           utl::error FLW 966 "Register $name has no pin $pin"
         }
@@ -814,6 +957,21 @@ proc eco::buffer_within {near reach} {
 # More flops than shortest chains take further rounds.
 proc eco::assign_chains {block flops candidates} {
   variable chains
+  variable by_link
+  if {$by_link} {
+    set assignment {}
+    foreach flop $flops {
+      set best {}
+      foreach chain $candidates {
+        set hops [lindex [nearest_link $block $flop $chain] 0]
+        if {$best eq "" || $hops < [lindex $best 0]} {
+          set best [list $hops $chain]
+        }
+      }
+      lappend assignment $flop [lindex $best 1]
+    }
+    return $assignment
+  }
   set lengths [dict create]
   foreach chain $candidates {
     dict set lengths $chain [llength $chains($chain)]
@@ -868,6 +1026,130 @@ proc eco::join_chain {block flop chain} {
   rewire $successor [[$flop findITerm Q] getNet]
   set chains($chain) [linsert $chains($chain) [expr {$position + 1}] [$flop getName]]
   list [expr {$position + 1}] [expr {$hops / 1000.0}] [$from getName] $successor
+}
+
+# Best move of a flop from one chain into a link of another: of the moves
+# whose three new hops (into the flop, out of it, and across its old place)
+# are the shortest at their longest, the one that adds the least wire,
+# counting the wire that its old link gives back. Chain ends, a quiet
+# unit's flops and links that start at one are left alone. Returns the
+# longest hop, the wire added, the flop's position and the link's.
+proc eco::best_move {block from to} {
+  variable chains
+  variable quiet_units
+  set points [lmap name $chains($from) {location [$block findInst [db_name $name]]}]
+  set links {}
+  set previous ""
+  set index -1
+  foreach name $chains($to) {
+    set point [location [$block findInst [db_name $name]]]
+    if {$previous ne "" && ![regexp $quiet_units $previous_name]} {
+      lappend links [list {*}$previous {*}$point [distance $previous $point] $index]
+    }
+    set previous $point
+    set previous_name $name
+    incr index
+  }
+  set best {}
+  for {set position 1} {$position + 1 < [llength $points]} {incr position} {
+    if {[regexp $quiet_units [lindex $chains($from) $position]]} {
+      continue
+    }
+    lassign [lindex $points [expr {$position - 1}]] px py
+    lassign [lindex $points $position] x y
+    lassign [lindex $points [expr {$position + 1}]] nx ny
+    set bridge [expr {abs($nx - $px) + abs($ny - $py)}]
+    if {$best ne "" && $bridge > [lindex $best 0]} {
+      continue
+    }
+    set saved [expr {abs($x - $px) + abs($y - $py) + abs($nx - $x) + abs($ny - $y) - $bridge}]
+    foreach link $links {
+      lassign $link ax ay bx by span index
+      set into [expr {abs($x - $ax) + abs($y - $ay)}]
+      if {$best ne "" && $into > [lindex $best 0]} {
+        continue
+      }
+      set out  [expr {abs($bx - $x) + abs($by - $y)}]
+      set hop  [expr {max($into, $out, $bridge)}]
+      set cost [expr {$into + $out - $span - $saved}]
+      if {$best eq "" || $hop < [lindex $best 0] || $hop == [lindex $best 0] && $cost < [lindex $best 1]} {
+        set best [list $hop $cost $position $index]
+      }
+    }
+  }
+  return $best
+}
+
+proc eco::move_flop {block from position to index} {
+  variable chains
+  set name [lindex $chains($from) $position]
+  set flop [$block findInst [db_name $name]]
+  set old_successor [scan_successor $flop]
+  leave_chain $flop
+  set link [$block findInst [db_name [lindex $chains($to) $index]]]
+  set successor [scan_successor $link]
+  if {$successor eq "NULL"} {
+    utl::error FLW 983 "The scan path after [$link getName] was not found"
+  }
+  rewire [$flop findITerm SCD] [$successor getNet]
+  rewire $successor [[$flop findITerm Q] getNet]
+  set chains($to) [linsert $chains($to) [expr {$index + 1}] $name]
+  list $name [$flop findITerm SCD] $successor $old_successor
+}
+
+# While the chains of one clock differ by more than one flop, a flop of a
+# longest chain moves to a shortest one, directly or through a third chain
+# (one flop into it, and another out of it), whichever way has the
+# shortest longest hop. Returns each move, with the scan pins it rewired.
+proc eco::transfer_flops {block candidates} {
+  variable chains
+  set moves {}
+  while 1 {
+    set lengths [lmap chain $candidates {llength $chains($chain)}]
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest <= 1} {
+      return $moves
+    }
+    set best {}
+    foreach from $candidates {
+      if {[llength $chains($from)] != $longest} {
+        continue
+      }
+      foreach to $candidates {
+        if {[llength $chains($to)] != $shortest} {
+          continue
+        }
+        set direct [best_move $block $from $to]
+        if {$direct ne "" && ($best eq "" || [lindex $direct 0] < [lindex $best 0])} {
+          set best [list [lindex $direct 0] [list [list $from $to]]]
+        }
+        foreach via $candidates {
+          if {$via == $from || $via == $to} {
+            continue
+          }
+          set first  [best_move $block $from $via]
+          set second [best_move $block $via $to]
+          if {$first eq "" || $second eq ""} {
+            continue
+          }
+          set hop [expr {max([lindex $first 0], [lindex $second 0])}]
+          if {$best eq "" || $hop < [lindex $best 0]} {
+            set best [list $hop [list [list $from $via] [list $via $to]]]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 957 "No flop can move from a chain of $longest flops to one of $shortest"
+    }
+    foreach step [lindex $best 1] {
+      lassign $step from to
+      lassign [best_move $block $from $to] hop cost position index
+      lappend moves [list {*}[move_flop $block $from $position $to $index] $from $to \
+        [expr {$cost / 1000.0}] [expr {$hop / 1000.0}]]
+    }
+  }
 }
 
 # Head moves of the table, each checked to start at a chain's first flop

@@ -96,7 +96,7 @@ reason = "The snapshot copies have no reset and load only when clk takes a snaps
 
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_00_00", "spare_07_00"]
+from   = ["spare_23_00", "spare_07_00"]
 reason = "The copies of the saturated flags, bits 192 and 193 of the snapshot data, are spare flops of revision B and keep their spare names. Like the other snapshot copies they have no reset and load only when clk takes a snapshot request, and the ring reads them only while SNAPSHOT bit 0 is set, so a reset of either domain never changes them under a read."
 
 # -----------------------------------------------------------------------------
@@ -111,8 +111,8 @@ reason = "The copies of the saturated flags, bits 192 and 193 of the snapshot da
 start  = "build/eco/tda_100/src/build/tda/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["spare_00_00", "spare_00_01", "spare_07_00", "spare_07_01", "spare_01_00", "spare_01_01", "spare_31_00", "spare_31_01"]
-reason = "The four flops of the third ECO and the four of the mend are these spare flops of revision B, whose clock pins join existing clk and ring_clk leaves, so they are new sinks of the frozen clock tree."
+except = ["spare_07_00", "spare_07_01", "spare_23_00", "spare_23_01", "spare_00_00", "spare_00_01", "spare_01_00", "spare_01_01"]
+reason = "The four flops of the third ECO (those of the rear view, with their gates, rebuilt by the mend in cluster 23) and the four of the mend are these spare flops of revision B, whose clock pins join existing clk and ring_clk leaves, so they are new sinks of the frozen clock tree."
 
 [[goal]]
 figure = "cells_added"
