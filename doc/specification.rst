@@ -1560,13 +1560,23 @@ three flops. No chain begins or ends on a synchronizer's first stage.
 
 On revision B the mend takes 12 spares of clusters 00 and 01 and three ties,
 with no cell added or moved and every new or rewired net within the slew
-limit. On ECO 3 the two free spare flops beside the ring and status logic
-take the armed flag's synchronizer, and the control request and the
-acknowledge stage sit in cluster 31, 200 um east, where no free ``buf_8``
-lies within 450 um. Their routes of 240 to 267 um, driven by size-1 spares,
-break the 0.5 ns slew limit at 22 pins (0.81 ns at most at ss). The spare
-plan's two flops a cluster cannot carry ECO 3 and the mend beside the ring
-together, which section 17.3 foresaw for the buffers.
+limit. On ECO 3 the flops of cluster 00, the only cluster with two flops
+within 100 um of the ring and status registers, held the rear view's
+saturated flag and its copy. A size-1 spare cannot drive a net to the next
+free flops, 220 um east, within the 0.5 ns slew limit, and no free ``buf_8``
+lay near either end. So the edit on ECO 3 releases ECO 3's rear-view cells
+in cluster 00 and the two ``buf_8`` of their scan path, and builds the same
+flags again in cluster 23, 80 um from an ungated clk leaf and within a
+``buf_8``'s span of the snapshot strobe's and the header flag's buffers and
+of ``u_status.event_seen[9]``. The freed ``buf_8`` carry the described
+flag out and the copy back to the ring's read logic. The control request
+and the acknowledge stage then take cluster 00's flops and the armed flag's
+synchronizer those of cluster 01, and the new flops take the cheapest chain
+links, five flops moving between chains to keep them within one flop of
+each other. The edit adds, removes and moves no cell, and every new or
+rewired net is within the slew limit. The spare plan's two flops a cluster
+could not carry ECO 3 and the mend beside the ring together, which section
+17.3 foresaw for the buffers.
 
 18.3 Verification
 -----------------

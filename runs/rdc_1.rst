@@ -245,9 +245,10 @@ reset give the previous copy (``1050``) or 0 from the fifth ring_clk edge.
 
 - The mended ``tda_100_eco3`` breaks the slew limit at 22 pins (section 3)
   and is not signed off. A base-layer edit of that level, which could add
-  buffers, was not tried.
+  buffers, was not tried. (The second attempt, ``runs/rdc_2.rst``, meets
+  the limit in metal by building ECO 3's rear-view flags again elsewhere.)
 - The hand-off views of ``tda_eco2`` and ``tda_100_eco3`` were not rebuilt
-  from the mended layouts.
+  from the mended layouts. (They were later, ``runs/rdc_2.rst``.)
 - A snapshot that the clk side takes shortly before ``rst_n`` falls can
   complete at the ring and have bit 0 cleared one or two ring_clk edges
   later, and it is not sent again (9 of the 22 trials). The controller must

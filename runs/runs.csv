@@ -73,3 +73,6 @@ rdc_signoff_tda_100,2026-12-25,d61c02a,sign-off,0.317,0.000,0.084,0,0,500312.3,"
 rdc_signoff_tda_eco1,2026-12-25,a37a512,sign-off,1.759,0.000,0.098,0,0,489717.2,"signoff run --record -j 6 on the mended ECO 1 (3074bbb188e505eb): SIGNOFF PASS 30 checks, DRC 2,796 s; 68 added, 36 removed, 0 moved; mutants 29/30, control 20/20"
 rebuild_2,2026-12-25,d468818,layout,,,,,,,"new machine: make flow-final eco-layout grade-layout eco-layout-tda_100_eco3 from the committed files rebuilt the five released final DEFs bit for bit (ee4daa43cc1e406f, 4a11176683e2d699, 0084eefdda476568, 2e182e62006f8fb5, 4be81969a534551d)"
 rdc_signoff_tda_eco2,2026-12-25,ec1b2b3,sign-off,0.705,0.000,0.098,0,0,490030.0,"signoff run --record -j 6 on the mended ECO 2 (de3eaa182c7a90c0): SIGNOFF PASS 30 checks, DRC 2,187 s; 66 added, 36 removed, 0 moved; mutants 29/30, control 20/20"
+rdc_metal_2,2026-12-25,fef96f2,ECO,0.249,0.000,0.096,,0,,"metal-only mend on ECO 3, run 15 of its table: ECO 3's rear-view flags released from cluster 00 and built again in cluster 23, the mend's flops in clusters 00 and 01, 5 chain flops moved; 0 added or moved, no slew miss in the edit's check, final DEF 253dd7fae945ec7a; sign-off slack and electrical passed (worst slew 0.395 ns)"
+rdc_signoff_tda_100_eco3_1,2026-12-25,fef96f2,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the run-15 layout (253dd7fae945ec7a): 26 passed; bench, coverage, mutants and gatesim failed on test=saturated, whose clk reset step expected the pre-mend 0000 where the design gave the last copy 0002"
+rdc_signoff_tda_100_eco3,2026-12-25,1d12742,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the same layout with the mended ECO 3 bench (eco/rdc_eco3/20-bench.patch): SIGNOFF PASS 30 checks, 35 minutes; 0 cells added or moved, frozen base layers; mutants 29/30, control 19/20; worst slew 0.395 ns"

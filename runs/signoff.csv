@@ -48,17 +48,17 @@ tda_100_eco3,cell_area_um2,500312
 tda_100_eco3,close_latency,145
 tda_100_eco3,core_area_um2,8.09858e+06
 tda_100_eco3,die_area_um2,8.21854e+06
-tda_100_eco3,excepted_endpoints,7550
+tda_100_eco3,excepted_endpoints,7170
 tda_100_eco3,exceptions,16
 tda_100_eco3,hold_slack_ns,0.083541
 tda_100_eco3,line_event_cycles,1757
 tda_100_eco3,max_delays_ns,30
 tda_100_eco3,period_ns,10
-tda_100_eco3,power_mw,143.8
-tda_100_eco3,setup_slack_ns,0.316354
-tda_100_eco3,synth_cells,32304
-tda_100_eco3,timed_endpoints,40364
-tda_100_eco3,wire_length_um,2.25758e+06
+tda_100_eco3,power_mw,143.651
+tda_100_eco3,setup_slack_ns,0.316029
+tda_100_eco3,synth_cells,32177
+tda_100_eco3,timed_endpoints,40000
+tda_100_eco3,wire_length_um,2.26136e+06
 tda_eco1,bench_close_latency_cycles,145
 tda_eco1,bench_fill_close_latency_cycles,986
 tda_eco1,bench_fill_event_cycles,1757

@@ -28,38 +28,37 @@ result. Each level is the mend of the reset-domain crossings on its revision's
 layout. The `tda` and `tda_100` columns come from the sign-offs of the mended
 levels at commit d61c02a (runs `rdc_signoff_tda` and `rdc_signoff_tda_100`,
 `runs/rdc_1.rst`), and the `tda_eco1` column from that of
-`rdc_signoff_tda_eco1` at commit a37a512, and the `tda_eco2` column from that
-of `rdc_signoff_tda_eco2` at commit ec1b2b3. `tda_100_eco3` has no sign-off of
-its mended level, so its column gives the figures of release run 3
-(`runs/release_3.rst`) for its layout before the mend, marked (1.2), and the
-mend's edit where it changes a row. The base and the first two ECO revisions
+`rdc_signoff_tda_eco1` at commit a37a512, the `tda_eco2` column from that
+of `rdc_signoff_tda_eco2` at commit ec1b2b3, and the `tda_100_eco3` column
+from that of `rdc_signoff_tda_100_eco3` at commit 1d12742
+(`runs/rdc_2.rst`). The base and the first two ECO revisions
 share the outline, the SRAM placement, the clock tree and the grid. `tda_100`
 keeps the outline, pins, macros and grid, with its own cells and clock tree,
 and its two levels keep every cell of revision B.
 
 | Target (specification) | Limit | Base `tda` | `tda_eco1` | `tda_eco2` | `tda_100` (rev. B) | `tda_100_eco3` |
 |---|---|---|---|---|---|---|
-| Sign-off of the mended level |  | `SIGNOFF PASS` (`rdc_signoff_tda`) | `SIGNOFF PASS` (`rdc_signoff_tda_eco1`) | `SIGNOFF PASS` (`rdc_signoff_tda_eco2`) | `SIGNOFF PASS` (`rdc_signoff_tda_100`) | not run: the edit misses the slew limit |
-| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.316 ns (1.2) |
-| Scan shift at 20 MHz, ss | slack >= 0 | +8.534 ns | +8.534 ns | +8.534 ns | +5.981 ns | +5.766 ns (1.2) |
-| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.084 ns (1.2) |
+| Sign-off of the mended level |  | `SIGNOFF PASS` (`rdc_signoff_tda`) | `SIGNOFF PASS` (`rdc_signoff_tda_eco1`) | `SIGNOFF PASS` (`rdc_signoff_tda_eco2`) | `SIGNOFF PASS` (`rdc_signoff_tda_100`) | `SIGNOFF PASS` (`rdc_signoff_tda_100_eco3`) |
+| clk at ss 1.60 V 100 C, 5% OCV, 0.35 ns setup uncertainty | 12.5 ns (grade: 10.0 ns), slack >= 0 | +1.984 ns | +1.759 ns | +0.705 ns | +0.317 ns | +0.316 ns |
+| Scan shift at 20 MHz, ss | slack >= 0 | +8.534 ns | +8.534 ns | +8.534 ns | +5.981 ns | +5.750 ns |
+| Hold at ff (and ss, tt), 0.05 ns uncertainty | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns | +0.084 ns | +0.084 ns |
 | Close latency, two lanes | at most 180 cycles | 145 | 145 | 145 | 145 | 145 |
 | One line's events (8 merges a view, 8 closes) | at most 2,080 cycles | 1,757 | 1,757 | 1,757 | 1,757 | 1,757 |
 | Descriptor lanes | 1 to 2, planned 2 | 2 | 2 | 2 | 2 | 2 |
-| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | met, 0.040 ns (1.2) |
-| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met | slew over 0.5 ns at 22 pins, 0.81 ns at most (the mend's edit) |
-| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | 0.49% (1.2) |
-| Power, workload at tt (estimate, SRAMs typical) | none | 125.7 mW | 125.8 mW | 125.8 mW | 143.6 mW | 143.8 mW (1.2) |
+| Port budgets (5.0, 6.8, 20 ns) and port register skew | met | met, 0.064 ns | met, 0.064 ns | met, 0.064 ns | met, 0.039 ns | met, 0.039 ns |
+| Slew, capacitance, fanout | Liberty and SDC | met | met | met | met | met |
+| Static IR drop, 5 mW a SRAM | 2% a rail | 0.44% | 0.44% | 0.44% | 0.49% | 0.49% |
+| Power, workload at tt (estimate, SRAMs typical) | none | 125.7 mW | 125.8 mW | 125.8 mW | 143.6 mW | 143.7 mW |
 | Outline: L, notch about 40%, 44% starting utilization | die area at most 8,218,543 um2 | 8,218,542 um2 | same | same | same | same |
 | Pin sides and order | notch edges, south, west | 195 pins in table order | unchanged | unchanged | unchanged | unchanged |
-| Placed cells (estimate 34,000) | estimate | 44,809 (30,277 synthesized) | 44,880 (30,704 synthesized) | 44,934 (30,948 synthesized) | 46,357 with 512 spare and tie cells (32,304 synthesized) | 46,357 |
-| ECO disturbance | 150 added, 300 moved | mend: 71 added, 36 removed, 0 moved | ECO 1: 142 added, 0 moved; mend: 68 added, 0 moved | ECO 2: 56 added, 0 moved; mend: 66 added, 0 moved | mend: 0 added, 0 moved, 12 spares used | ECO 3: 0 added, 0 moved, 31 spares; mend: 0 added, 0 moved, 11 spares |
+| Placed cells (estimate 34,000) | estimate | 44,809 (30,277 synthesized) | 44,880 (30,704 synthesized) | 44,934 (30,948 synthesized) | 46,357 with 512 spare and tie cells (32,304 synthesized) | 46,357 (32,177 synthesized) |
+| ECO disturbance | 150 added, 300 moved | mend: 71 added, 36 removed, 0 moved | ECO 1: 142 added, 0 moved; mend: 68 added, 0 moved | ECO 2: 56 added, 0 moved; mend: 66 added, 0 moved | mend: 0 added, 0 moved, 12 spares used | ECO 3: 0 added, 0 moved, 31 spares; mend: 0 added, 0 moved, 22 spares, 6 of them rebuilding ECO 3's rear-view flags, 8 released |
 | SRAM placement, clock tree, grid | frozen | unchanged, 4 new sinks | unchanged, 4 new sinks | unchanged, 4 new sinks | unchanged, 4 new sinks; base layers, met5 and via4 unchanged (mask compare) | unchanged, 8 new sinks; base layers, met5 and via4 unchanged (mask compare) |
 | Equivalence with the RTL | proved | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) | proved (mended RTL) |
-| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean (1.2) |
-| Metal density, the kit's density deck | at most 60% a layer | passed in sign-off's DRC check | passed in sign-off's DRC check | passed in sign-off's DRC check | passed in sign-off's DRC check | passed (1.2) |
-| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 with mutant 100 set aside by a rule, without proof (1.2) |
-| Coverage | 90% of lines and branches | 99.68% lines, 98.25% branches | 99.68%, 98.25% | 99.68%, 98.25% | 99.69%, 98.26% | 99.69%, 98.26% (1.2) |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean |
+| Metal density, the kit's density deck | at most 60% a layer | passed in sign-off's DRC check | passed in sign-off's DRC check | passed in sign-off's DRC check | passed in sign-off's DRC check | passed in sign-off's DRC check |
+| Mutants (`runs/mutants_1.rst`) | 85% all, 70% control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.68% lines, 98.25% branches | 99.68%, 98.25% | 99.68%, 98.25% | 99.69%, 98.26% | 99.69%, 98.28% |
 
 ## 2. Status
 
@@ -68,12 +67,11 @@ that the mend removes: a ring reset could pass a mixed control word to the clk
 domain, and a clk reset could change the snapshot copies under a ring read
 (design review R34 and R35). The mend is a patch on every revision's RTL
 (`eco/rdc`, `eco/rdc_eco3`) and the last edit of each revision's routed
-layout, so the layouts of release 1.2 rebuild bit for bit beneath it. The
-mended `tda`, `tda_eco1`, `tda_eco2` and `tda_100` pass sign-off, and the
-mended `tda_100_eco3` misses the slew limit, so the mend is not yet signed off
-at every level and no release carries it. These sign-offs ran with `--record`,
-which renewed the figures that the mend moves in `runs/signoff.csv`, and
-without the release bars. `signoff/pending` lists what is open.
+layout, so the layouts of release 1.2 rebuild bit for bit beneath it. All
+five mended levels pass sign-off (`SIGNOFF PASS`, 30 checks each), but no
+release carries the mend yet. These sign-offs ran with `--record`, which
+renewed the figures that the mend moves in `runs/signoff.csv`, and without
+the release bars. `signoff/pending` is empty.
 
 Closed:
 - Specification, interface, Murphi models, reference model and testbench (ten
@@ -109,7 +107,14 @@ Closed:
   each edit passes the chain trace, the frozen SRAM and grid check, scan
   shift, the four-state reset simulation and equivalence with its mended
   RTL. On revision B it is a metal-only edit on 12 spares and 3 ties, with no
-  cell added or moved.
+  cell added or moved. On ECO 3 it is a metal-only edit too: it releases the
+  spares of cluster 00 that ECO 3 had bound to the rear view's saturated
+  flag and its copy, builds that logic again in cluster 23, and gives the
+  freed flops beside the ring to the mend, with no cell added or moved and
+  every net within the slew limit (`runs/rdc_2.rst`). The mended ECO 3's
+  bench accepts, as the interface specification does, the last SATURATED
+  copy in a read whose byte 2 comes within four ring_clk cycles of `rst_n`
+  falling (`eco/rdc_eco3/20-bench.patch`).
 - The interface specification states what a careful reader had to guess:
   the pix_sol that starts counting, errors past a missing pix_sol, the free
   codes around an irregular line, when N meets MIN_COUNT, the crossing of
@@ -119,24 +124,21 @@ Closed:
 - Hand-off views (`make handoff`, not committed), built from the mended
   layouts. For the base each corner's timing model agreed with the routed
   block within 5.2 ps, and the port slack of the delivered views alone was
-  within 4.3 ps of sign-off's; for `tda_100`, within 5.3 and 4.8 ps
-  (integration notes, sections 8.2, 8.4 and 10). The views of `tda_eco2`
-  and `tda_100_eco3` were not rebuilt from the mended layouts here.
+  within 4.3 ps of sign-off's; for `tda_eco2`, within 5.3 and 4.5 ps; for
+  `tda_100`, within 5.3 and 4.8 ps; for `tda_100_eco3`, within 5.3 and
+  5.2 ps (integration notes, sections 8.2, 8.4 and 10; `runs/rdc_1.rst`,
+  `runs/rdc_2.rst`).
 - The first cycle after a view's bank clear ends (review R27): `make
   clear-end` shows that no event is taken there in the base, `tda_eco2` and
   `tda_100`, and fails on a queue that takes it. `test=late_segmenter`
   covers a late segmenter at a `clk` reset or a bank clear.
 
 Open and limits:
-- The mended `tda_100_eco3` misses the slew limit. The mend needs four
-  spare flops beside the ring and status logic, where revision B's plan has
-  four and ECO 3 holds two, so the control request and the acknowledge stage
-  take a cluster 200 um east, and their routes, driven by size-1 spares with
-  no free `buf_8` within 450 um, reach 0.81 ns of slew at ss on 22 pins
-  (limit 0.5). The edit keeps every cell of revision B. Meeting the limit
-  needs buffers that only a base-layer edit can add (specification,
-  section 18.2). Every split of the four flops over the free clusters was
-  tried; a base-layer edit of that level was not.
+- The mend's edit of ECO 3 used the last spare flops within 150 um of the
+  ring and status registers and their two `buf_8`; a further metal-only
+  change there would find none (specification, section 18.2). The edit's
+  own slew check read its nets up to 0.50 ns, where sign-off read at most
+  0.395 ns on any pin.
 - The SRAMs have only a typical view in the kit. Their paths are timed on it at
   every corner with a 10% derate, so every SRAM slack is an estimate, and the
   SRAMs' power is the specification's 5 mW each plus what their view states.
@@ -151,8 +153,9 @@ Open and limits:
   only in runs that get enough CPU time (`runs/mutants_1.rst`); in release
   run 3 it survived at four levels, and at `tda_100_eco3` sign-off set it
   aside by a rule of its own, without proof (`runs/recheck_2.rst`). In this
-  work's sign-offs it did not survive at the mended base and `tda_eco1` (20
-  of 20 in control) and survived at the mended `tda_100` (19 of 20).
+  work's sign-offs it did not survive at the mended base, `tda_eco1` and
+  `tda_eco2` (20 of 20 in control) and survived at the mended `tda_100` and
+  `tda_100_eco3` (19 of 20).
 - The mend's edit of the base found and fixed four faults of the ECO
   script's path for new flops, which no earlier ECO had run
   (`runs/rdc_1.rst`). Its clk stage still joins chain 2 because the chains
