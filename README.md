@@ -175,11 +175,12 @@ Open and limits:
   close with N between 1 and MIN_COUNT - 1.
 - The saturation run is not one of the sign-off's bench runs (33 s in
   Verilator, 4 s in the simulator), so the coverage figures do not include it.
-- CI (`.ci/run`, `make ci`) passed in 745 s on a clean clone of commit
-  52825e0 with an empty `HOME`, and the CI service passed commit d468818 in
-  817 s. The mend adds `make reset-crossing` and the mended copies to it;
-  no clean-clone run of this work's commits was made here, because every
-  sign-off must run alone on this machine.
+- CI (`.ci/run`, `make ci`) passed in 442 s on a clean clone of commit
+  e57937a with an empty `HOME`, with the mended copies' benches and `make
+  reset-crossing` in it. CI's bench runs in the simulator, where the
+  mended ECO 3's SATURATED read at `rst_n` gave 0; only sign-off's Verilator
+  runs showed the last copy that the bench had not allowed
+  (`runs/rdc_2.rst`, section 5).
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
   make and copy and patch the checkout again. A whole sign-off at -j 6 must
   run alone: a make target that remakes an ECO copy while a sign-off reads
