@@ -77,3 +77,4 @@ rdc_metal_2,2026-12-25,fef96f2,ECO,0.249,0.000,0.096,,0,,"metal-only mend on ECO
 rdc_signoff_tda_100_eco3_1,2026-12-25,fef96f2,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the run-15 layout (253dd7fae945ec7a): 26 passed; bench, coverage, mutants and gatesim failed on test=saturated, whose clk reset step expected the pre-mend 0000 where the design gave the last copy 0002"
 rdc_signoff_tda_100_eco3,2026-12-25,1d12742,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the same layout with the mended ECO 3 bench (eco/rdc_eco3/20-bench.patch): SIGNOFF PASS 30 checks, 35 minutes; 0 cells added or moved, frozen base layers; mutants 29/30, control 19/20; worst slew 0.395 ns"
 release_4_try1,2026-12-25,0ce4b93,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=\"--release -j 6\" SIGNOFF_RESUME=1 on a clean clone with an empty HOME: the base and its mend rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb); tda failed only record (excepted_endpoints 7166, recorded as 7542), because commit a37a512 had written the base's pre-mend rows back into runs/signoff.csv; stopped in tda_eco1's sign-off"
+release_4_part1,2026-12-25,56a662f,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=\"--release -j 6\" SIGNOFF_RESUME=1 on a clean clone with an empty HOME, from 22:53 UTC: the base, ECO 1 and their mends rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb, 4a11176683e2d699, 3074bbb188e505eb); SIGNOFF PASS tda (30 checks) and tda_eco1 (30 checks) under the release bars, each marked for resume; tda_eco2 was in its sign-off at 00:05 UTC, and the rest of the run was not done in this part"
