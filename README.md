@@ -69,7 +69,11 @@ domain, and a clk reset could change the snapshot copies under a ring read
 (`eco/rdc`, `eco/rdc_eco3`) and the last edit of each revision's routed
 layout, so the layouts of release 1.2 rebuild bit for bit beneath it. All
 five mended levels pass sign-off (`SIGNOFF PASS`, 30 checks each), but no
-release carries the mend yet. These sign-offs ran with `--record`, which
+release carries the mend yet. A release run of commit 56a662f (`make signoff`
+with the release bars, on a clean clone) is in parts: its first part rebuilt
+the base and ECO 1 with their mends bit for bit and signed off `tda` and
+`tda_eco1` (`runs/runs.csv`, `release_4_part1`); the other three levels, the
+own checks and the hand-offs remain. These sign-offs ran with `--record`, which
 renewed the figures that the mend moves in `runs/signoff.csv`, and without
 the release bars. `signoff/pending` is empty.
 
