@@ -24,8 +24,8 @@ without a change of function.
 The table below lists every finding with its covering test or run. Each one
 marked in place has run: the testbench runs pass at commit 94d9427, and the
 sign-off checks named here passed in sign-off run 2 (``runs/signoff_2.rst``).
-The static drop of that run was computed with the grid fed over all its met5
-straps; the run with the feed points at the outline is recorded separately.
+Sign-off run 2 fed the grid over all its met5 straps, and sign-off run 6
+measured the static drop again with the feed points at the strap ends only.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -222,7 +222,7 @@ straps; the run with the feed points at the outline is recorded separately.
        change that it causes and never takes a word that the reset met.
      - ``make reset-crossing``, a directed bench run that must fail on the
        RTL without the fix and pass on every revision with it. Sign-off
-       ``crossings`` at every level (``runs/rdc_1.rst``).
+       ``crossings`` at every level (``runs/rdc_1.rst``, ``runs/rdc_2.rst``).
    * - R35. A clk reset changed the snapshot copies under a ring read
      - A snapshot has completed and FRONT_DESC is read. ``rst_n`` alone falls
        just before the ring_clk edge of byte 2 and clears the copies at that
@@ -235,7 +235,7 @@ straps; the run with the feed points at the outline is recorded separately.
        low and sends a held request once it is high. A snapshot completes
        only from a third stage on the acknowledge.
      - ``make reset-crossing``, as for R34. Sign-off ``crossings`` at every
-       level (``runs/rdc_1.rst``).
+       level (``runs/rdc_1.rst``, ``runs/rdc_2.rst``).
 
 3. Speed grade
 ==============
@@ -323,14 +323,13 @@ review. The table below lists the findings and the run that covers each.
 =====================================
 
 The plan's section for revision B's spare cells and ECO 3 was reviewed the
-same way, by one reviewer who had no part in it, against the requirements.
-Four faults were shown, two of them serious, and the plan was fixed before
-the spare plan and the ECO were built. The table below lists the findings
-and the runs that cover each (revision B in grade run 4,
-``runs/grade_4.rst``, and ECO 3 in ``runs/eco_3.rst``). When the second ECO
-run moved the front flags to a cluster 230 um from ``tda_status`` to meet
-the slew limit on their scan hops, the change went through the same review
-by another reviewer, who found R32 and R33.
+same way against the requirements. Four faults were shown, two of them
+serious, and the plan was fixed before the spare plan and the ECO were
+built. R32 and R33 came from the same review of the front flags' place in
+cluster 07, 230 um from ``tda_status``, which keeps their scan hops within
+the slew limit. The table below lists the findings and the runs that cover
+each (revision B in grade run 4, ``runs/grade_4.rst``, ECO 3 in
+``runs/eco_3.rst``, and the mended ECO 3 in ``runs/rdc_2.rst``).
 
 .. list-table:: Review findings of the spare cells and ECO 3
    :header-rows: 1
@@ -349,7 +348,7 @@ by another reviewer, who found R32 and R33.
        again. A view's gated leaf fails the same way while the view is off.
      - Serious
      - New flops join the nearest clk leaf whose clock path has no gating
-       cell, beside ``tda_status``. The ECO script stops on a gated path, and
+       cell. The ECO script stops on a gated path, and
        the leaf's existing sinks are timed again at ff for hold.
      - ``test=saturated`` of the ECO bench. Its step with a snapshot several
        lines after a saturated close fails on a copy of the RTL with the
@@ -374,9 +373,10 @@ by another reviewer, who found R32 and R33.
      - Minor
      - Each new flop joins the chain nearest its cluster, the shorter chains
        first.
-     - Chains of 1,022 flops on six chains and 1,021 on one after the ECO.
-       The chain trace and the scan shift simulation pass on the ECO's
-       netlist (ECO 3 run 1).
+     - Chains of 1,022 flops on six chains and 1,021 on one after the ECO,
+       and 1,022 on all seven in the mended level. The chain trace and the
+       scan shift simulation pass on both netlists (ECO 3 run 1,
+       ``runs/rdc_2.rst``).
    * - R31. The GDS compare left the met4 grid straps out
      - The change's routes use met4 and via1 to via3, so a moved strap or via
        stack under them passes a compare of layers alone.
@@ -395,7 +395,9 @@ by another reviewer, who found R32 and R33.
      - Serious
      - The ECO's sign-off configuration lists the two spare flops as a
        qualified crossing of their own, with the snapshot data's reason.
-     - Sign-off's crossings check on the ECO's layout (11 of 11).
+     - Sign-off's crossings check on the ECO's layout (11 of 11), and on
+       the mended level, whose configuration lists ``spare_07_00`` and
+       ``spare_23_00`` (12 of 12, ``runs/release_4.rst``).
    * - R33. A scan link of the ECO loaded a lane register
      - The rear copy's chain link started at a lane register
        (``sum_homogeneity[35]``), so its output net gained a spare

@@ -65,8 +65,11 @@ ring_clk    20 MHz          20 MHz          Asynchronous to clk, the ring's dais
 =========== =============== =============== =========================================================
 
 The insertion delays from each clock port to the block's register clock pins
-are given below, rising edge, in ns, from the clock report of the routed
-layout of commit d4fbbee (``make flow-final``, ``reports/clock.rpt``). Each
+are given below, rising edge, in ns, from the clock report of the base
+revision's routed layout (commit d4fbbee, final DEF ee4daa43, ``make
+flow-final``, ``reports/clock.rpt``). The mend of the reset-domain crossings
+adds one ``clk`` and three ``ring_clk`` sinks to these trees and moves the
+arrivals of section 8.4 by at most 4 ps. Each
 corner is timed with its own extraction rules and the 5% derates, late for
 the mean and the latest, early for the earliest.
 
@@ -97,20 +100,13 @@ ring_clk.
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
 are active low, may be asserted asynchronously and at any time, and are
 released inside the block through two-stage synchronizers, which
-``test_mode`` bypasses. Either may be asserted alone. Each must be held for
-at least eight ring_clk periods (400 ns), alone or together, with both clocks
-running (interface specification, section 6.3).
+``test_mode`` bypasses. Either may be asserted alone. Their minimum length
+and what each does at the ports are given in the interface specification,
+section 6. A descriptor cut by ``rst_n`` ends without ``desc_last``, and the
+classifier finds the next one by its header marker (0xD5).
 
-During ``rst_n`` the event links are not ready, no label is busy and
-``desc_valid`` is low. After its release the banks are cleared for 512
-cycles (6.4 us) with ``evt_ready`` low. A descriptor cut by ``rst_n`` ends
-without ``desc_last``, and the classifier finds the next one by its header
-marker (0xD5). During ``ring_rst_n``, ``ring_out_valid`` is low, and the ring
-takes bytes from the third ring_clk edge after the release. After ``rst_n``
-alone, SNAPSHOT bit 0 and the status counters read 0 until a snapshot
-completes after the release (interface specification, section 6.1).
-
-The block's constraints bound each reset port by one clk period (12.5 ns)
+The block's constraints bound each reset port by one clk period in the
+func mode (12.5 ns, 10.0 ns in the grade) and by 20 ns in the shift mode,
 from the port to the synchronizers, without clock latency, in place of a port
 budget. The timing model cannot express that bound and gives the release as
 a setup arc against the reset's clock instead, so the chip's constraints must carry the
@@ -158,8 +154,8 @@ Notch edge facing west      The straps of the arm
 The specification allows a static drop of 2% per rail, 36 mV at 1.80 V, with
 each SRAM taken as 5 mW. That limit holds from the chip's supply to every
 cell, so the chip's grid up to the feed points and the block's grid share it,
-since their drops add. The release run measured the block's share as
-0.44% (7.85 mV) at 125.9 mW in all three revisions, fed only at the strap
+since their drops add. Release run 4 measured the block's share as 0.44%
+(7.84 mV) at 125.7 to 125.8 mW in all three revisions, fed only at the strap
 ends above (``signoff/tda_power.toml``, generated from the routed layout by
 ``scripts/power_sources.py``). The chip's grid may therefore drop at most
 1.56% (28.1 mV) on each rail up to the feed points at that load.
@@ -187,9 +183,10 @@ reads the block's GDS with its fill.
 
 ``make handoff`` builds the views of the base revision into
 ``build/handoff/base``, and ``make handoff REV=tda_eco2`` those of the second
-ECO into ``build/handoff/tda_eco2``. Both start from the revision's final DEF
-and GDS, which make brings up to date first, and from the parasitics of the
-revision's sign-off run (section 8.3). ``make handoff REV=tda_100`` builds the
+ECO into ``build/handoff/tda_eco2``. Both start from the final DEF and GDS
+of the level, the revision with the mend of the reset-domain crossings
+(specification, section 18), which make brings up to date first, and from
+the parasitics of the level's sign-off run (section 8.3). ``make handoff REV=tda_100`` builds the
 views of the 100 MHz grade from its own layout and its own constraints in the
 grade's patched copy. ``make handoff-check`` compares each corner's model
 with the routed block at that corner (section 8.2) and the port slack of the delivered views with
@@ -257,15 +254,14 @@ model as the fast corner's, as a model written with several corners loaded
 would give the fast corner the slow delays, and require the check to fail on
 early clock-to-output arcs, the ones that would hide a hold miss at the chip.
 
-On the base layout (final DEF ee4daa43) with the parasitics of its sign-off
-run of commit 6ae97de, the check compared 724 values at 181 ports at each
-corner and passed, with worst differences of 5.2 ps at ss (an early fall at
-``front_evt_busy[10]``), 2.7 ps at tt and 1.9 ps at ff. The slow model read
-at ff failed 723 of the 724 values, 218 of them early clock-to-output. On
-``tda_eco2`` (final DEF 0084eefd, its sign-off run of commit dc9963f) the
-worst differences were 5.3 ps at ss (``front_evt_busy[10]``), 2.7 ps at tt
-and 1.9 ps at ff, and the slow model read at ff again failed 723 values. The
-reset ports are not compared (section 4).
+In release run 4 (``runs/release_4.rst``) the check compared 724 values at
+181 ports at each corner on ``tda`` (final DEF 4866b7fa) and passed, with
+worst differences of 5.2 ps at ss (an early fall at ``front_evt_busy[10]``),
+2.7 ps at tt and 1.9 ps at ff. The slow model read at ff failed 723 of the
+724 values, 218 of them early clock-to-output. On ``tda_eco2`` (final DEF
+de3eaa18) the worst differences were 5.3 ps at ss, 2.7 ps at tt and 1.9 ps
+at ff, and the slow model read at ff again failed 723 values. The reset
+ports are not compared (section 4).
 
 8.3 Parasitics
 --------------
@@ -288,7 +284,7 @@ ff hold slack       0.098 ns                 0.111 ns                 +13 ps
 =================== ======================== ======================== =========================
 
 The router's extraction is thus 13 ps optimistic on hold at the fast corner.
-On the base layout of the release (final.def ee4daa43) views built from it
+On the base revision's layout (final DEF ee4daa43) views built from it
 missed sign-off's port slack by up to 0.35 ns at the slow corner (the
 recovery paths of ``rst_n`` in the shift mode), so such views fail the port
 slack check of section 8.4.
@@ -309,15 +305,15 @@ so an input delay is the budget plus the arrival and an output delay the
 budget less it, with the late arrival for ``-max`` and the early one for
 ``-min``, as sign-off's timer reads a reference pin. The clocks are
 propagated without condition, since the trees are built. The arrivals
-resolved for the base revision are the following, in ns. Those of
+resolved for ``tda`` in release run 4 are the following, in ns. Those of
 ``tda_eco2`` differ by at most 1 ps.
 
 =============== ========== =========== =============== ================
 Corner          clk late   clk early   ring_clk late   ring_clk early
 =============== ========== =========== =============== ================
-ss_100C_1v60    3.124      2.827       1.300           1.176
-tt_025C_1v80    1.773      1.604       0.732           0.662
-ff_n40C_1v95    1.208      1.093       0.500           0.452
+ss_100C_1v60    3.124      2.827       1.302           1.178
+tt_025C_1v80    1.773      1.604       0.737           0.666
+ff_n40C_1v95    1.208      1.093       0.502           0.454
 =============== ========== =========== =============== ================
 
 The port slack check of ``make handoff-check`` times the delivered views
@@ -340,21 +336,20 @@ checks of ``rst_n`` and ``ring_rst_n`` are false paths, and ``scan_en``,
 timed on neither side. The netlist leaves out the antenna diodes, whose pins
 sign-off's timing loads.
 
-The release layouts (base final.def ee4daa43, ``tda_eco2`` final.def
-0084eefd) were checked with the parasitics and timing facts of a sign-off run
-of the slack check on each. Every mode and corner passed, with 364 port
-figures at 183 ports in the func mode and 380 at 191 ports in the shift mode.
-The worst differences were the following, in ps, the same in both modes.
+In release run 4 the views of ``tda`` and ``tda_eco2`` were checked with
+the parasitics and timing facts of that run's sign-off of each. Every mode
+and corner passed, and the worst differences were the following, in ps, the
+same in both modes.
 
 =============== ============== ============== ==============
-Revision        ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+Level           ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============== ============== ============== ==============
-Base            -4.4           -2.3           -1.5
-tda_eco2        -4.6           -2.4           -1.5
+tda             -4.3           -2.2           -1.3
+tda_eco2        -4.5           -2.3           -1.4
 =============== ============== ============== ==============
 
 The edited SDC failed the check at ``desc_ready`` setup alone, by 200 ps,
-in both revisions.
+at both levels.
 
 9. Revisions
 ============
@@ -367,7 +362,7 @@ removes or moves a port, a pin or a supply strap.
 =========== ======================================================= ==========================
 Revision    Change at the ports                                     Awaits
 =========== ======================================================= ==========================
-Base        None                                                    Signed off (release run)
+Base        None                                                    Signed off (release run 4)
 tda_eco1    The LBP fraction values on ``desc_data`` round to       The classifier retrained
             nearest, saturating at 255, instead of truncating       for it
 tda_eco2    As tda_eco1, and ``evt_ready`` falls at six held        The segmenter team's
@@ -419,9 +414,10 @@ budgets in ns are unchanged, and a segmenter of ``tda_eco2``'s latency
 (section 9) serves it. ``ring_clk`` and the shift mode are unchanged.
 
 Revision B of the grade carries 32 clusters of spare cells for metal-only
-changes and a shorter clock tree (specification, section 16). Its insertion
-delays are given below, rising edge, in ns, from the clock report of grade
-run 4 (``runs/grade_4.rst``).
+changes and a clock tree of inverters and buffers (specification, section
+16). Its insertion delays are given below, rising edge, in ns, from the
+clock report of grade run 4 (``runs/grade_4.rst``), before the mend added
+one ``clk`` and three ``ring_clk`` sinks.
 
 =============== ========== ======== ========= ================== ==============
 Corner          clk        clk      clk       clk at SRAM pins   ring_clk
@@ -433,17 +429,17 @@ ff_n40C_1v95    0.965      1.111    1.160     1.142              0.430
 =============== ========== ======== ========= ================== ==============
 
 The chip's tree must deliver ``clk`` to the segmenter's and the classifier's
-registers within the budgets of section 3 of this mean arrival. The delivered
-SDCs of revision B resolve the arrival at the slow corner as 2.929 ns late and
-2.650 ns early (``clk``) and 1.079 and 0.976 ns (``ring_clk``), against 4.466
-and 4.041 ns for release 1.1's grade. The port slack check of revision B's
-views passed at every mode and corner, with the worst difference 5.1 ps at
-the slow corner, and the model check of each corner's view passed with the
-worst differences 5.3, 4.9 and 2.4 ps at ss, tt and ff, on its layout
-(final.def 2e182e62) with the parasitics of its whole sign-off run.
+registers within the budgets of section 3 of this mean arrival. In release
+run 4 the delivered SDCs of ``tda_100`` (final DEF f79375f7) resolved the
+arrival at the slow corner as 2.929 ns late and 2.650 ns early (``clk``) and
+1.082 and 0.979 ns (``ring_clk``). The port slack check of its views passed
+at every mode and corner, with the worst difference 4.8 ps at the slow
+corner, and the model check of each corner's view passed with the worst
+differences 5.3, 4.9 and 2.4 ps at ss, tt and ff.
 
-Revision B draws 143.8 mW with the workload at 10 ns, and its own grid drops
-0.49% (8.90 mV), at the same SRAM as the other revisions. The chip's grid may
+``tda_100`` draws 143.6 mW with the workload at 10 ns, and its own grid
+drops 0.49% (8.89 mV), at the same SRAM as the other revisions (release
+run 4). The chip's grid may
 therefore drop at most 1.50% (27.0 mV) on each rail up to the feed points
 for this grade.
 
@@ -455,14 +451,13 @@ ring register SATURATED and VERSION 0x0101 (interface specification,
 sections 5.2 and 5.4). It is a metal-only change: every cell of revision B,
 its pins, outline, grid and feed points stay, so revision B's abstract
 outline and the chip's grid serve it, and only mcon, met1 to met4 and via1
-to via3 differ in the GDS. Four spare flops joined three ungated clk leaves,
-and the clock arrivals are those of revision B within 2 ps. Its views come
-from its own layout (``make handoff REV=tda_100_eco3``, into
-``build/handoff/tda_100_eco3``). The delivered SDCs resolve the arrival at
-the slow corner as 2.931 ns late and 2.651 ns early (``clk``) and 1.080 and
-0.977 ns (``ring_clk``). The port slack check of its views passed at every
-mode and corner with the worst difference 5.2 ps, and the model check of
-each corner's view with 5.3, 4.9 and 2.4 ps at ss, tt and ff, on its layout
-(final.def 4be81969) with the parasitics of its whole sign-off run
-(``runs/eco_3.rst``). It draws 143.8 mW with the workload at 10 ns and drops
-0.49%, as revision B.
+to via3 differ in the GDS. ECO 3 and the mend join eight spare flops to
+ungated clock leaves, and the clock arrivals are those of ``tda_100``
+within 2 ps. Its views come from its own layout (``make handoff
+REV=tda_100_eco3``, into ``build/handoff/tda_100_eco3``). In release run 4
+the delivered SDCs (final DEF 253dd7fa) resolved the arrival at the slow
+corner as 2.930 ns late and 2.651 ns early (``clk``) and 1.084 and 0.980 ns
+(``ring_clk``). The port slack check of its views passed at every mode and
+corner with the worst difference 5.2 ps, and the model check of each
+corner's view with 5.3, 4.9 and 2.4 ps at ss, tt and ff. It draws 143.7 mW
+with the workload at 10 ns and drops 0.49%, as revision B.

@@ -19,7 +19,7 @@ The table below lists the clock, reset and test ports.
 ============== ===== ====================================================================
 Port           Dir   Function
 ============== ===== ====================================================================
-clk            in    Main clock, 80 MHz (12.5 ns)
+clk            in    Main clock, 80 MHz (12.5 ns), 100 MHz (10.0 ns) in tda_100
 ring_clk       in    Ring clock, 20 MHz (50 ns), asynchronous to clk
 rst_n          in    clk domain reset, active low, asserted asynchronously
 ring_rst_n     in    ring_clk domain reset, active low, asserted asynchronously

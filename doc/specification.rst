@@ -1495,22 +1495,17 @@ shape (review R31).
 -------------
 
 The edit takes 31 of the 480 spares from 7 clusters: 20 gates, the 4 flops
-and 7 buffers (``runs/eco_3.rst``). The rear view's flags, the 0x04 decode
-and the ring's OR sit in clusters 00 and 01 beside the ring and status
-registers. The front view's flags and their gates sit in cluster 07, 230 um
-east of ``tda_status``, beside chains 2 and 3. In cluster 01 they needed
-three far scan hops, which broke the slew limit, since the balance rule
-sends the four flops to chains 2 to 6 and the status clusters hold two
-``buf_8`` (ECO 3 runs 1 and 2). Their clock is still an ungated ``clk``
-leaf. The flags keep the core reset, and the mend of section 18 holds the
-copies' reset pins high. The move went through the review of
-section 4 of the design review (R32, R33). Every net over 500 um is driven
-by a spare ``buf_8``.
-
-After this change the free ``buf_8`` nearest the status logic lie in
-clusters 23 and 27. A later revision's spare plan would give the clusters
-beside the ring and status logic a second ``buf_8``, or place spare flops on
-the ungated leaves beside ``tda_status``.
+and 7 buffers (``runs/eco_3.rst``). The 0x04 decode and the ring's OR sit
+in clusters 00 and 01 beside the ring and status registers. The rear
+view's flags sit in cluster 00 in ECO 3's own layout and in cluster 23 in
+the delivered level, whose mend takes cluster 00's flops (section 18.2).
+The front view's flags and their gates sit in cluster 07, 230 um east of
+``tda_status``, beside chains 2 and 3. The balance rule sends the four
+flops to chains 2 to 6, and from the status clusters, which hold one
+``buf_8`` each, their scan hops would break the slew limit. Every flag is
+clocked by an ungated ``clk`` leaf. The flags keep the core reset, and the
+copies' reset pins are held high (section 18). Every net over 500 um is
+driven by a spare ``buf_8``.
 
 18. Mend of the reset-domain crossings
 ======================================
@@ -1552,31 +1547,35 @@ Tie cells                  20           20           20
 ---------------------------------
 
 Revision B and ECO 3 take the mend on spare cells with the script of
-section 17.2, whose table now also moves a net's loads to a new net, holds
+section 17.2. Its table can also move a net's loads to a new net, hold
 register pins high on the nearest clusters' tie outputs (at most 72 pins a
-tie within 250 um), and joins a new flop to the clock and chains of the
-registers that it is named like, ``ring_clk`` and chain 7 for the ring's
-three flops. No chain begins or ends on a synchronizer's first stage.
+tie within 250 um), free spares that an earlier change bound, and join a
+new flop to the clock and chains of the registers that it is named like
+(``ring_clk`` and chain 7 for the ring's three flops). No chain begins or
+ends on a synchronizer's first stage.
 
-On revision B the mend takes 12 spares of clusters 00 and 01 and three ties,
-with no cell added or moved and every new or rewired net within the slew
-limit. On ECO 3 the flops of cluster 00, the only cluster with two flops
-within 100 um of the ring and status registers, held the rear view's
-saturated flag and its copy. A size-1 spare cannot drive a net to the next
-free flops, 220 um east, within the 0.5 ns slew limit, and no free ``buf_8``
-lay near either end. So the edit on ECO 3 releases ECO 3's rear-view cells
-in cluster 00 and the two ``buf_8`` of their scan path, and builds the same
-flags again in cluster 23, 80 um from an ungated clk leaf and within a
-``buf_8``'s span of the snapshot strobe's and the header flag's buffers and
-of ``u_status.event_seen[9]``. The freed ``buf_8`` carry the described
-flag out and the copy back to the ring's read logic. The control request
-and the acknowledge stage then take cluster 00's flops and the armed flag's
-synchronizer those of cluster 01, and the new flops take the cheapest chain
-links, five flops moving between chains to keep them within one flop of
-each other. The edit adds, removes and moves no cell, and every new or
-rewired net is within the slew limit. The spare plan's two flops a cluster
-could not carry ECO 3 and the mend beside the ring together, which section
-17.3 foresaw for the buffers.
+On revision B the mend takes 12 spares of clusters 00 and 01 and three
+ties (``runs/rdc_1.rst``). On ECO 3 it needs the two flops of cluster 00,
+the only cluster with two flops within 100 um of the ring and status
+registers, which ECO 3's layout binds to the rear view's saturated flag and
+its copy. A size-1 spare cannot drive the 220 um to the next free flops
+within the 0.5 ns slew limit. The edit therefore frees ECO 3's rear-view
+cells in cluster 00 and the two ``buf_8`` of their scan path, and builds
+the same flags again in cluster 23, 80 um from an ungated clk leaf and
+within a ``buf_8``'s span of the snapshot strobe's and the header flag's
+buffers and of ``u_status.event_seen[9]``. The ``buf_8`` of clusters 00
+and 23 carry the described flag out and the rear copy back to the ring's
+read logic. Cluster 00's flops hold the control request and the
+acknowledge stage, and cluster 01's the armed flag's synchronizer. The new
+flops take the cheapest chain links, and five flops move between chains to
+keep them within one flop of each other (``runs/rdc_2.rst``). On both
+levels no cell is added, removed or moved, and every new or rewired net is
+within the slew limit.
+
+No spare flop and no free ``buf_8`` is left within 150 um of the ring and
+status registers in the mended ECO 3, so a further metal-only change there
+must reach farther. A later revision's spare plan would give the clusters
+beside the ring and status logic more flops and a second ``buf_8``.
 
 18.3 Verification
 -----------------
