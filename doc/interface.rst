@@ -346,7 +346,7 @@ i = floor(64 (v / 2^e - 1)), it is G(v) = 256 e + T(i), where
 T(i) = round(256 log2(1 + (2i + 1) / 128)), rounded half up.
 
 For each direction, with c(i, j) the bin of levels i (reference) and j
-(current) and d = |i - j|, the block forms the sums below.
+(current) and d = ``|i - j|``, the block forms the sums below.
 
 =========== ===============================================================
 Sum         Definition
