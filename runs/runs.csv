@@ -76,5 +76,9 @@ rdc_signoff_tda_eco2,2026-12-25,ec1b2b3,sign-off,0.705,0.000,0.098,0,0,490030.0,
 rdc_metal_2,2026-12-25,fef96f2,ECO,0.249,0.000,0.096,,0,,"metal-only mend on ECO 3, run 15 of its table: ECO 3's rear-view flags released from cluster 00 and built again in cluster 23, the mend's flops in clusters 00 and 01, 5 chain flops moved; 0 added or moved, no slew miss in the edit's check, final DEF 253dd7fae945ec7a; sign-off slack and electrical passed (worst slew 0.395 ns)"
 rdc_signoff_tda_100_eco3_1,2026-12-25,fef96f2,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the run-15 layout (253dd7fae945ec7a): 26 passed; bench, coverage, mutants and gatesim failed on test=saturated, whose clk reset step expected the pre-mend 0000 where the design gave the last copy 0002"
 rdc_signoff_tda_100_eco3,2026-12-25,1d12742,sign-off,0.316,0.000,0.084,0,0,500312.3,"signoff run --record -j 6 on the same layout with the mended ECO 3 bench (eco/rdc_eco3/20-bench.patch): SIGNOFF PASS 30 checks, 35 minutes; 0 cells added or moved, frozen base layers; mutants 29/30, control 19/20; worst slew 0.395 ns"
-release_4_try1,2026-12-25,0ce4b93,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=\"--release -j 6\" SIGNOFF_RESUME=1 on a clean clone with an empty HOME: the base and its mend rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb); tda failed only record (excepted_endpoints 7166, recorded as 7542), because commit a37a512 had written the base's pre-mend rows back into runs/signoff.csv; stopped in tda_eco1's sign-off"
-release_4_part1,2026-12-25,56a662f,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=\"--release -j 6\" SIGNOFF_RESUME=1 on a clean clone with an empty HOME, from 22:53 UTC: the base, ECO 1 and their mends rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb, 4a11176683e2d699, 3074bbb188e505eb); SIGNOFF PASS tda (30 checks) and tda_eco1 (30 checks) under the release bars, each marked for resume; tda_eco2 was in its sign-off at 00:05 UTC, and the rest of the run was not done in this part"
+release_4_try1,2026-12-25,0ce4b93,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=""--release -j 6"" SIGNOFF_RESUME=1 on a clean clone with an empty HOME: the base and its mend rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb); tda failed only record (excepted_endpoints 7166, recorded as 7542), because commit a37a512 had written the base's pre-mend rows back into runs/signoff.csv; stopped in tda_eco1's sign-off"
+release_4_part1,2026-12-25,56a662f,sign-off,1.984,0.000,0.098,0,0,488947.7,"make signoff SIGNOFF_FLAGS=""--release -j 6"" SIGNOFF_RESUME=1 on a clean clone with an empty HOME, from 22:53 UTC: the base, ECO 1 and their mends rebuilt bit for bit (ee4daa43cc1e406f, 4866b7facaf17ffb, 4a11176683e2d699, 3074bbb188e505eb); SIGNOFF PASS tda (30 checks) and tda_eco1 (30 checks) under the release bars, each marked for resume; tda_eco2 was in its sign-off at 00:05 UTC, and the rest of the run was not done in this part"
+release_4_tda_eco2,2026-12-26,56a662f,sign-off,0.705,0.000,0.098,0,0,490030.0,"release run 4 part 2, same clone and build folder as part 1, make signoff --release -j 6 SIGNOFF_RESUME=1 (tda, tda_eco1 taken by their marks): SIGNOFF PASS 30 checks (lock n/a), longest check 2,191 s; final DEFs 0084eefdda476568 (ECO 2) and de3eaa182c7a90c0 (mended); mutants 29/30, control 20/20 with mutant 100 set aside by rule"
+release_4_tda_100,2026-12-26,56a662f,sign-off,0.317,0.000,0.084,0,0,500312.3,"release run 4 part 2: revision B and its mend rebuilt bit for bit (2e182e62006f8fb5, f79375f7c05c3b41); SIGNOFF PASS 31 checks, longest check 2,247 s; mutants 29/30, control 19/20"
+release_4_tda_100_eco3,2026-12-26,56a662f,sign-off,0.316,0.000,0.084,0,0,500312.3,"release run 4 part 2: ECO 3 and its mend rebuilt bit for bit (4be81969a534551d, 253dd7fae945ec7a); SIGNOFF PASS 31 checks, longest check 2,664 s; 0 cells added or moved; mutants 29/30, control 19/20"
+release_4_checks,2026-12-26,56a662f,own checks,,,,,,,"release run 4 part 2: every own check passed (reset crossing, clear end, scan and reset simulations, chain traces, frozen SRAMs and grid, equivalence of every ECO and mend, spare plan, metal-only stops, mask compare at three levels, resume test 13/13) and the four hand-offs passed the model and port slack checks (worst 5.3 and 5.2 ps); make signoff: every level and check passed at 03:13 UTC"
