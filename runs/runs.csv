@@ -82,3 +82,4 @@ release_4_tda_eco2,2026-12-26,56a662f,sign-off,0.705,0.000,0.098,0,0,490030.0,"r
 release_4_tda_100,2026-12-26,56a662f,sign-off,0.317,0.000,0.084,0,0,500312.3,"release run 4 part 2: revision B and its mend rebuilt bit for bit (2e182e62006f8fb5, f79375f7c05c3b41); SIGNOFF PASS 31 checks, longest check 2,247 s; mutants 29/30, control 19/20"
 release_4_tda_100_eco3,2026-12-26,56a662f,sign-off,0.316,0.000,0.084,0,0,500312.3,"release run 4 part 2: ECO 3 and its mend rebuilt bit for bit (4be81969a534551d, 253dd7fae945ec7a); SIGNOFF PASS 31 checks, longest check 2,664 s; 0 cells added or moved; mutants 29/30, control 19/20"
 release_4_checks,2026-12-26,56a662f,own checks,,,,,,,"release run 4 part 2: every own check passed (reset crossing, clear end, scan and reset simulations, chain traces, frozen SRAMs and grid, equivalence of every ECO and mend, spare plan, metal-only stops, mask compare at three levels, resume test 13/13) and the four hand-offs passed the model and port slack checks (worst 5.3 and 5.2 ps); make signoff: every level and check passed at 03:13 UTC"
+ci_s12,2026-12-26,38efa94,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: rc 0 in 463 s (bench, eco-src with the patched documents, mended copies' benches, reset-crossing)"

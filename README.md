@@ -151,7 +151,7 @@ Open and limits:
 - CI (`.ci/run`, `make ci`) runs the benches in the simulator, which gives 0
   for the mended ECO 3's SATURATED read at `rst_n` where Verilator gives the
   last copy. Only sign-off's Verilator runs see that case. CI passed in
-  442 s on a clean clone of commit e57937a with an empty `HOME`.
+  463 s on a clean clone of commit 38efa94 with an empty `HOME`.
 - The armed flag's crossing into `u_ring.u_status_armed_sync` is not among
   the crossings that the constraints bound by one clk period without clock
   latency and hold check, so the timer times it as an ordinary path between
