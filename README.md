@@ -57,12 +57,12 @@ and clock tree, and its two levels keep every cell of revision B.
 
 ## 2. Status
 
-Release 1.3 is commit 56a662f, and it is the first release that carries the
-mend. Release run 4 (`make signoff` with the release bars on a clean clone
-of that commit, `runs/release_4.rst`) gave `SIGNOFF PASS` at all five
-levels, passed every own check and built the four hand-off views, and every
-layout rebuilt bit for bit from the committed files. Later commits change
-only this README, the documents in `doc/` and the run records.
+Release 1.3 (commit 56a662f) is the current release. Release run 4 (`make
+signoff` with the release bars on a clean clone of that commit,
+`runs/release_4.rst`) gave `SIGNOFF PASS` at all five levels, passed every
+own check and built the four hand-off views, and every layout rebuilt bit
+for bit from the committed files. Later commits change only this README,
+the documents in `doc/` and the run records.
 `signoff/pending` is empty.
 
 Closed:
@@ -231,9 +231,9 @@ Each release's record in `runs/` gives its run, verdicts, figures and times.
   final DEFs of the first three levels equal release 1.1's
   (`runs/release_3.rst`). Release 1.1's grade layout still rebuilds bit for
   bit from its release commit.
-- Release 1.3, commit 56a662f: adds the mend of the reset-domain crossings
-  to every level, as the last edit of each revision's routed layout. Its
-  `make signoff` under the release bars ran on one clean clone in two parts
-  and gave `SIGNOFF PASS` at all five levels, with every own check and four
-  hand-offs, and every revision's and level's final DEF rebuilt bit for bit
-  (`runs/release_4.rst`).
+- Release 1.3, commit 56a662f: the first release with the mend of the
+  reset-domain crossings, at every level as the last edit of each
+  revision's routed layout. Its `make signoff` under the release bars ran
+  on one clean clone in two parts and gave `SIGNOFF PASS` at all five
+  levels, with every own check and four hand-offs, and every final DEF
+  rebuilt bit for bit (`runs/release_4.rst`).
