@@ -707,7 +707,10 @@ Every port (shift)                20 ns      50 ns        29.65 ns
 Paths between clk and ring_clk end at the first synchronizer stages and at the
 registers that take data qualified by a synchronized handshake. They are bounded
 by one clk period (12.5 ns) without clock latency, and their hold check is
-cut, since the clocks are asynchronous. Both reset ports are bounded the same
+cut, since the clocks are asynchronous. The armed flag's first synchronizer
+stage (``u_ring.u_status_armed_sync``), which the mend of section 18 adds, is
+not in these lists, so that path is timed as an ordinary path between the
+clocks, with clock latency and a hold check. Both reset ports are bounded the same
 way, since each is released through a reset synchronizer. No multicycle path
 and no false path inside one clock is used.
 

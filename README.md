@@ -152,13 +152,8 @@ Open and limits:
   for the mended ECO 3's SATURATED read at `rst_n` where Verilator gives the
   last copy. Only sign-off's Verilator runs see that case. CI passed in
   463 s on a clean clone of commit 38efa94 with an empty `HOME`.
-- The armed flag's crossing into `u_ring.u_status_armed_sync` is not among
-  the crossings that the constraints bound by one clk period without clock
-  latency and hold check, so the timer times it as an ordinary path between
-  the clocks (setup slack 10.98 ns at ss at `tda` in release run 4).
-  Sign-off's crossing check holds its reason at every level. The mended
-  ECO 3's DEF also keeps one net without a pin (`eco3_rear_copy`), left by
-  the metal-only edit (`runs/release_4.rst`, section 6).
+- The mended ECO 3's DEF keeps one net without a pin (`eco3_rear_copy`),
+  left by the metal-only edit (`runs/release_4.rst`, section 6).
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
   make and copy and patch the checkout again. A whole sign-off at -j 6 must
   run alone: a make target that remakes an ECO copy while a sign-off reads
