@@ -151,7 +151,7 @@ Open and limits:
 - CI (`.ci/run`, `make ci`) runs the benches in the simulator, which gives 0
   for the mended ECO 3's SATURATED read at `rst_n` where Verilator gives the
   last copy. Only sign-off's Verilator runs see that case. CI passed in
-  463 s on a clean clone of commit 38efa94 with an empty `HOME`.
+  460 s on a clean clone of commit b6bce1b with an empty `HOME`.
 - The mended ECO 3's DEF keeps one net without a pin (`eco3_rear_copy`),
   left by the metal-only edit (`runs/release_4.rst`, section 6).
 - `make -n signoff` is not a dry run, because the ECO copies' recipes call
